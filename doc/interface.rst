@@ -192,6 +192,26 @@ one credit for each. Its counter starts at ``UP_CREDIT_DEPTH`` (8) and each
 ``credit_up`` pulse returns one. The order among tokens of different banks and
 read-back responses is free.
 
+Measured figures
+----------------
+
+The testbench measures four figures at the ports.
+
+========================== ==================================================== ======
+Figure                     Definition                                           Limit
+========================== ==================================================== ======
+``copy_rate_pct``          every slice offered headers back to back, each to     >= 98
+                           several ports, credits returned promptly: 100 x
+                           copies issued / (4 x cycles of the window)
+``token_rate_pct``         a barrier of all 64 ports, every slice offered a      >= 98
+                           token every cycle: 100 x tokens accepted / (4 x
+                           cycles of the window)
+``header_latency_cycles``  queue empty: from the accepting edge to the first     <= 6
+                           edge at which ``copy_valid`` is sampled high
+``token_latency_cycles``   uncontended: from the accepting edge to the edge at   <= 10
+                           which ``up_valid`` is sampled high
+========================== ==================================================== ======
+
 Configuration
 -------------
 
