@@ -231,19 +231,19 @@ Bits      Field    Meaning
 [31:0]    data     write data; read data in a response
 ========= ======== ==============================================================
 
-==== =============== =============================================================
-Op   Name            Action
-==== =============== =============================================================
-0    ``STAGE``       word ``word`` of the staging entry of the packet's slice takes ``data``
-1    ``GROUP_WRITE`` the staging entry is written to group ``address`` in all four slices in one cycle
-2    ``GROUP_READ``  word ``word`` of group ``address`` as held by slice ``slice``
+==== ================ =============================================================
+Op   Name             Action
+==== ================ =============================================================
+0    ``STAGE``        word ``word`` of the staging entry of the packet's slice takes ``data``
+1    ``GROUP_WRITE``  the staging entry is written to group ``address`` in all four slices in one cycle
+2    ``GROUP_READ``   word ``word`` of group ``address`` as held by slice ``slice``
 3    ``RECORD_WRITE`` the arrival record of barrier ``address`` takes ``data``
-4    ``RECORD_READ`` the arrival record of barrier ``address``
-5    ``CHILD_WRITE`` the child bitmap of barrier ``address`` takes staging words 1 and 0
-6    ``CHILD_READ``  word ``word[0]`` of the child bitmap of barrier ``address``
-7    ``ERROR_READ``  the error counter of bank ``address[1:0]`` (16 bits, saturating)
-8-15 reserved        dropped without a response
-==== =============== =============================================================
+4    ``RECORD_READ``  the arrival record of barrier ``address``
+5    ``CHILD_WRITE``  the child bitmap of barrier ``address`` takes staging words 1 and 0
+6    ``CHILD_READ``   word ``word[0]`` of the child bitmap of barrier ``address``
+7    ``ERROR_READ``   the error counter of bank ``address[1:0]`` (16 bits, saturating)
+8-15 reserved         dropped without a response
+==== ================ =============================================================
 
 Each slice has its own staging entry of four words, so packets from different
 slices cannot mix their entries. A read is answered on ``up_`` with
@@ -296,31 +296,36 @@ Each slice has ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
 Each is a valid with a credit return, driven and received by a register on
 both sides. The receiver holds a FIFO of ``CHANNEL_DEPTH`` (4) words, and the
 sender a credit counter that starts at ``CHANNEL_DEPTH`` after reset. A
-credit pulse means that one word left the receiver's FIFO.
+credit pulse means that one word left the receiver's FIFO. The ``tok_``
+channel is the exception. Its credit loop is seven cycles long (the credit is
+taken when the token leaves the queue, two cycles before it leaves the slice,
+and the returned credit is registered on both sides), so its FIFO holds
+``TOKEN_CHANNEL_DEPTH`` (8) words to carry one token per cycle, and the
+slice's counter starts at 0 (see below).
 
-============================ ===== ====== ============================================
-Port                         Width Dir    Use
-============================ ===== ====== ============================================
-``tok_valid``, ``tok_data``  1, 34 out    token or release from the parent, looked up
-``tok_credit``               1     in     credit of ``tok_``
-``cfg_valid``, ``cfg_data``  1, 64 out    configuration packet, as received
-``cfg_credit``               1     in     credit of ``cfg_``
-``tbl_valid``                1     in     group table access
-``tbl_write``                1     in     1 write, 0 read
-``tbl_addr``                 9     in     group
-``tbl_wdata``                128   in     whole entry to write
-``tbl_credit``               1     out    credit of ``tbl_``
-``tbl_rvalid``, ``tbl_rdata`` 1, 128 out  entry read, one per read access
-``rel_valid``, ``rel_data``  1, 79 in     release to replicate
-``rel_credit``               1     out    credit of ``rel_``
-============================ ===== ====== ============================================
+=============================== ======= ==== ============================================
+Port                            Width   Dir  Use
+=============================== ======= ==== ============================================
+``tok_valid``, ``tok_data``     1, 34   out  token or release from the parent, looked up
+``tok_credit``                  1       in   credit of ``tok_``
+``cfg_valid``, ``cfg_data``     1, 64   out  configuration packet, as received
+``cfg_credit``                  1       in   credit of ``cfg_``
+``tbl_valid``                   1       in   group table access
+``tbl_write``                   1       in   1 write, 0 read
+``tbl_addr``                    9       in   group
+``tbl_wdata``                   128     in   whole entry to write
+``tbl_credit``                  1       out  credit of ``tbl_``
+``tbl_rvalid``, ``tbl_rdata``   1, 128  out  entry read, one per read access
+``rel_valid``, ``rel_data``     1, 79   in   release to replicate
+``rel_credit``                  1       out  credit of ``rel_``
+=============================== ======= ==== ============================================
 
 ``tok_data`` is ``{release, index[9:0], group[8:0], epoch[5:0], role[1:0],
 parent[5:0]}``, where ``release`` is 1 for a release descriptor from the
 parent and 0 for a token. ``rel_data`` is ``{group[8:0], epoch[5:0],
 bitmap[63:0]}``.
 
-The top starts the ``tok_`` credits of a slice at 0 and returns its four
+The top starts the ``tok_`` credits of a slice at 0 and returns its eight
 credits only once the barrier banks have finished their reset sweep. The
 slice keeps ``desc_ready`` low until it has seen its first ``tok_credit``
 pulse after reset. The top sends a table write to all four slices in the same

@@ -5,6 +5,8 @@ package mre_pkg;
   localparam int CREDIT_DEPTH = 8;
   localparam int UP_CREDIT_DEPTH = 8;
   localparam int CHANNEL_DEPTH = 4;
+  // the token channel's credit loop is seven cycles long, so it needs eight words
+  localparam int TOKEN_CHANNEL_DEPTH = 8;
 
   localparam int PORTS = 64;
   localparam int SLICES = 4;

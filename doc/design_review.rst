@@ -1,0 +1,172 @@
+Design review
+=============
+
+Before any design work, the plan of Haddock-MRE was reviewed by engineers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it step by step (area and pin counts against
+the floorplan, timing budgets across the partition boundaries and the corners,
+the clock and power plans, and the design's own hazards), recomputed its
+budgets, and reported only faults that they could show with a failing case.
+The plan was then changed as the table says. R16 came up later, while the
+interface specification was written, and is kept in the same form. Work that
+changes the architecture is reviewed in the same way.
+
+The last column names the testbench run (by its plusarg), the Murphi model
+(``make model``) or the flow run that covers each finding. An entry marked
+planned has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A barrier of all 64 ports, with every slice sending a token each
+       cycle. All its tokens go to one bank, which takes one a cycle, so the
+       token rate is 25%.
+     - The token switch merges the FIFO heads that name the same barrier and
+       epoch into one update of 1 to 4 arrivals.
+     - ``+test=workload`` (``token_rate_pct``), ``+test=barrier``, bank
+       pipeline model, planned
+   * - R2
+     - serious
+     - With a registered ready on ``tok_``, a slice sends one token every
+       6 cycles, 0.67 tokens a cycle for the four slices, and a token that
+       loses arbitration at the top has nowhere to wait.
+     - Every partition channel is a valid with a credit return, and the
+       receiver holds a FIFO as deep as the credit round trip. The switch
+       picks from the FIFO heads straight into the read address, which keeps
+       the token latency at 9.
+     - ``+test=workload``, ``+test=token_latency``, planned
+   * - R3
+     - serious
+     - ``fakeram_256x128`` has no write mask, so a 64-bit write clears the
+       other half of the entry. Packets written to one slice at a time leave
+       the four copies of a group different for several cycles.
+     - The decoder assembles the whole entry and writes all 128 bits to all
+       four slices at one edge. A lookup sees the old or the new entry in
+       full, and a read-back is answered after every earlier write.
+     - ``+test=config`` (groups rewritten under traffic and read back from
+       every slice), planned
+   * - R4
+     - serious
+     - After reset the idle scheduler is clock-gated while the crossbar
+       returns credits. The last credits of a burst arrive after the entry is
+       freed, and they are lost.
+     - The credit registers and counters are enabled by any returned credit,
+       and that term is part of the coarse enable.
+     - ``+test=reset`` (20 idle cycles after reset, then one header),
+       ``+test=credit`` (repeated bursts to one output), planned
+   * - R5
+     - serious
+     - Two headers from one source both wait for a starved port 9. When a
+       credit returns, a lowest-index or round-robin pick can send the
+       younger one first.
+     - The pick serves the oldest entry that has a port with credit (an age
+       matrix). The interface specification states the order.
+     - ``+test=order`` (starved output), and the scoreboard's order check in
+       every run, ``+test=random`` included, planned
+   * - R6
+     - minor
+     - A configuration write that arms a barrier is overwritten by an update
+       of the same record that was already in flight.
+     - Reads and writes of arrival records travel down the bank pipeline as
+       operations, ordered with tokens and covered by the bypass.
+     - ``+test=config`` during barrier traffic, bank pipeline model, planned
+   * - R7
+     - serious
+     - The column cannot hold its eight macros. With pins on one edge, the
+       four on one side must stack, and 2 x (33.6 + 42.0) = 151 um does not
+       fit in 147 um.
+     - The register files stand on the column's long edges and the child maps
+       in back-to-back pairs in the middle. The column is about 85 um wide and
+       the die about 453 x 147 um.
+     - top floorplan, floorplan check script, planned
+   * - R8
+     - serious
+     - Slice registers sit 250 to 400 ps behind the slice's clock pin. With
+       that pin treated as an ordinary sink, ``copy_`` misses setup by 200 to
+       350 ps and the partition ports miss hold at FF.
+     - The top's tree reaches each slice's clock pin earlier by the slice's
+       mean insertion at each corner, so slice and top registers agree within
+       30 ps. The slice's port registers share one gating depth.
+     - flat timing at SS and FF, planned
+   * - R9
+     - serious
+     - With ``scan_en`` held by case analysis in both modes it is never
+       timed, and sign-off rejects an inserted enable that keeps one value in
+       every mode.
+     - Case analysis holds ``scan_en`` only in ``func``. In ``shift`` it is a
+       timed input. The flow's constraints leave it free for hold repair, and
+       each slice gets a buffer tree for it.
+     - slice placement (``scan_en`` tree), flat timing in ``shift``, planned
+   * - R10
+     - serious
+     - The prune mask needs a predecode and two gate levels, 60 to 180 ps at
+       SS, and the plan kept only 50 ps. Masks beside each bank would need
+       about 158 gates, over the limit of 150.
+     - One bank-select mux feeds one 128-bit read register in the middle of
+       the slice, and the mask goes after the mux. The base keeps 200 ps of
+       setup slack at SS on those endpoints, and whitespace beside them.
+     - slice placement (slack on the read register), planned
+   * - R11
+     - minor
+     - The SRAMs' hold of 55 ps (derated) is more than a flop's clock to
+       output at FF, so about 360 macro inputs in a slice and 870 at the top
+       need hold buffers.
+     - The cell estimates count them.
+     - slice and top placement, flat timing at FF, planned
+   * - R12
+     - serious
+     - A reset in mid-traffic zeroes credit counters that the crossbar will
+       never refill, and leaves arrival counts in the SRAM for tokens that the
+       reset threw away, so barriers hang.
+     - Credit counters reset to ``CREDIT_DEPTH``, and the system flushes the
+       crossbar queues and the parent link with the same reset. After reset
+       each bank clears count and state of all records in 128 cycles, with
+       the ports closed.
+     - ``+test=reset`` (reset in mid-traffic, an access in the first cycle
+       after it, then traffic to every output), planned
+   * - R13
+     - serious
+     - With one entry free, a header in the read stage and a release arriving
+       in the same cycle both claim it, and the header is lost.
+     - A header leaves the queue only while free entries outnumber the
+       headers in flight. One entry is kept for releases, and ``rel_`` has
+       credit.
+     - ``+test=entries`` (every entry busy while releases arrive, at the
+       chosen ``ACTIVE_ENTRIES``), planned
+   * - R14
+     - serious
+     - A bank that stalls on ``credit_up`` or on ``rel_`` closes a deadlock
+       loop between two switches through entries that wait for credit to the
+       child. A bank that does not stall would need a 20-entry up-tree queue
+       instead.
+     - The banks never stall. A completion that cannot leave is marked owed in
+       its record and in an owed vector that drains as credit returns.
+     - barrier protocol model with two switches, ``+test=owed`` (``credit_up``
+       and ``rel_`` credit withheld), planned
+   * - R15
+     - minor
+     - A ready computed from the current free count lets four descriptors in
+       for three slots.
+     - The ready counts the descriptor in the input register and the one
+       accepted at the same edge.
+     - ``+test=queue`` (full queue, back-to-back descriptors), planned
+   * - R16
+     - serious
+     - An owed completion must later send an up-tree token with the group,
+       epoch and parent port, or a release with the group and epoch. The
+       record (12-bit count, 12-bit expected, epoch, state) holds neither the
+       group nor the parent port, so the owed vector alone cannot rebuild the
+       message.
+     - ``count`` and ``expected`` are 7 bits, since a 64-port switch counts
+       at most 64 arrivals, and the record stores the group. An ``OWED_UP``
+       record keeps the parent port in its count field while owed. The two
+       owed states are states of the record.
+     - ``+test=owed``, barrier protocol model, planned

@@ -1,0 +1,186 @@
+Integration notes
+=================
+
+Haddock-MRE is delivered as one hard block, ``mre_top``, which contains the
+four slices ``u_slice0`` to ``u_slice3``, the barrier engine, the configuration
+decoder and 20 SRAM macros. It is built in ASAP7 and runs at 800 MHz at the SS
+corner. Its ports, formats and behaviour are given in the *Interface
+specification*, and the way it is built in the *Haddock-MRE specification*.
+These notes collect what the chip needs in order to place, clock, power, reset
+and test it.
+
+Clock
+-----
+
+``clk`` is the only clock. It carries the core clock of 1.25 ns in the
+functional mode and the shift clock of 10 ns in the scan shift mode. The block
+has no other clock input and sends no clock out. Its insertion delay from
+``clk`` to its registers is given in its Liberty views for each corner, and
+the chip's tree is balanced against it.
+
+Reset
+-----
+
+``rst_n`` is the only reset. It is active low and synchronous, it comes from
+the chip's reset controller and it is timed like any other input. It resets
+the whole block, so there is no reset of one part alone. The clock must run
+while ``rst_n`` is low, and every edge with ``rst_n`` low resets the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Chip
+     - Block
+   * - 1
+     - Drives ``rst_n`` low with ``clk`` running. With the same reset it
+       flushes the crossbar queues that hold the block's copies and the
+       credits of the parent link (``credit_up``).
+     - Clears its state and holds ``desc_ready``, ``copy_valid`` and
+       ``up_valid`` low. Credit pulses are ignored.
+   * - 2
+     - Drives ``rst_n`` high.
+     - Each barrier bank clears the count and state of its records, which
+       takes 128 cycles.
+   * - 3
+     - May offer descriptors once ``desc_ready`` is high.
+     - Raises ``desc_ready`` 130 to 140 cycles after the first edge with
+       ``rst_n`` high.
+
+The flush is needed because the block's credit counters restart full. A
+descriptor offered in the first cycle in which ``desc_ready`` is high is taken
+like any other.
+
+A reset loses every descriptor that was accepted and not yet fully
+replicated, every token and release in flight, every owed completion and the
+arrivals already counted. The group table, the child maps and the expected
+count, group and epoch of every arrival record survive, so a barrier restarts
+at the epoch it was counting and no table needs to be written again.
+
+After power-up the SRAMs hold no known values. Before other traffic, software
+must write every group entry that it uses, and the arrival record and child
+map of every barrier that a valid group names. It should also write the other
+group entries with their valid bit at 0, so that a stray header to an unused
+group is dropped.
+
+Port budgets
+------------
+
+The budgets give the part of the cycle that is spent outside the block. The
+minimum delay is 0 on every port. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
+
+============================================== ========================= ==========
+Ports                                          Functional (1.25 ns)      Shift (10 ns)
+============================================== ========================= ==========
+``desc_valid``, ``desc_data``                  500 ps in                 5 ns
+``desc_ready``                                 625 ps out                5 ns
+``credit_return``, ``credit_up``               690 ps in                 5 ns
+``copy_valid``, ``copy_data``                  625 ps out                5 ns
+``up_valid``, ``up_data``                      625 ps out                5 ns
+``rst_n``                                      500 ps in                 5 ns
+``scan_en``                                    held at 0                 5 ns
+``scan_in``, ``scan_out``                      500 ps in, 625 ps out     5 ns
+============================================== ========================= ==========
+
+Placement
+---------
+
+The block is a rectangle of about 453 x 147 um, an estimate until the first
+floorplan of the top. Descriptor and credit ports, ``clk``, ``rst_n``,
+``scan_en`` and the scan chains are on the south edge, and ``copy_`` and
+``up_`` on the north edge. The bits of slice ``k`` lie over that slice, and
+``credit_up`` and ``up_`` at the south and north ends of the central column.
+The block uses every metal layer up to M9, signals up to M7 and power on M8
+and M9, so the chip routes no wire across it.
+
+==================== =========== ============== =============
+Partition            Orientation x range (um)   Size (um)
+==================== =========== ============== =============
+``u_slice0``         R0          0 to 82        82 x 147
+``u_slice1``         R0          92 to 174      82 x 147
+top column                       184 to 269     85 x 147
+``u_slice2``         MY          279 to 361     82 x 147
+``u_slice3``         MY          371 to 453     82 x 147
+==================== =========== ============== =============
+
+The four slices are instances of one hardened ``mre_slice``. The two on the
+east are mirrored about the y axis, so that every slice's ports toward the top
+face the central column.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Both enter
+through an M8 and M9 mesh at bump sites 50 um apart for each rail, about
+9 x 3 per rail. The static IR drop inside the block is at most 3% per rail,
+shared out as 1% in each slice and 2% in the top, because the drops of the two
+levels add. The drop of the chip's supply ahead of the bumps is not part of
+that budget.
+
+======================= ================= =========== ===========
+Macro                   Count             Power each  Total
+======================= ================= =========== ===========
+``fakeram_256x128``     8 (2 per slice)   3.0 mW      24.0 mW
+``fakeregfile_128x64``  8 (1 per slice,   1.2 mW      9.6 mW
+                        4 in the top)
+``fakeram_256x64``      4 (top)           2.0 mW      8.0 mW
+all macros              20                            41.6 mW
+======================= ================= =========== ===========
+
+These are the figures that the IR analysis uses. The standard-cell power is
+reported by sign-off from the activity of the testbench's workload run.
+
+Scan
+----
+
+The block has 36 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+They shift in the scan shift mode, with ``scan_en`` high and ``clk`` at
+100 MHz, and ``scan_en`` then opens every clock gate. Every flop is an
+``SDFH`` cell, which has only a QN output, so a chain may invert its data. No
+flop has an asynchronous reset, so no reset bypass is needed. In the
+functional mode ``scan_en`` must be 0.
+
+========== ============ ================================ ================================
+Chains     Partition    Length                           Polarity
+========== ============ ================================ ================================
+0 to 7     ``u_slice0`` given after scan stitching       given after scan stitching
+8 to 15    ``u_slice1`` given after scan stitching       given after scan stitching
+16 to 23   ``u_slice2`` given after scan stitching       given after scan stitching
+24 to 31   ``u_slice3`` given after scan stitching       given after scan stitching
+32 to 35   top          given after scan stitching       given after scan stitching
+========== ============ ================================ ================================
+
+Hand-off views
+--------------
+
+The Makefile builds these views of ``mre_top`` for each revision. The views of
+``mre_slice`` come with them, because the top's netlist instantiates it.
+
+=========== ===================================================================
+View        Contents
+=========== ===================================================================
+GDS         the merged layout, with the slices and the macros
+LEF         the outline, pins, obstructions and power pins
+Liberty     the timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+            FF (0.77 V, 0 C)
+netlist     the routed Verilog netlist, with scan
+SPEF        the parasitics extracted from the routed layout
+SDC         the constraints of the functional and the scan shift mode
+=========== ===================================================================
+
+The macros have only a typical timing view, which we derate by 10% at every
+corner, so the Liberty figures of paths through them are estimates.
+
+Source-pruning revision
+-----------------------
+
+Two revisions are delivered, because source pruning waits for the system
+vendor's approval of its routing rule. In the pruning revision, a group entry
+whose prune bit (bit 83) is set gives no copy to the header's own arriving
+port. The base revision ignores that bit. Both revisions have the same
+outline, pins, LEF, power grid and clock tree, and the same latencies. They
+differ only inside the slice, by at most 150 gates, 8 flops and 300 moved
+cells, so the GDS, netlist, SPEF and Liberty views come in two versions. New
+flops join existing chains, so the chain lengths are given for each revision.
