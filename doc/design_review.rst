@@ -8,7 +8,8 @@ the floorplan, timing budgets across the partition boundaries and the corners,
 the clock and power plans, and the design's own hazards), recomputed its
 budgets, and reported only faults that they could show with a failing case.
 The plan was then changed as the table says. R16 came up later, while the
-interface specification was written, and is kept in the same form. Work that
+interface specification was written, and R17 while the partition budgets were
+derived. Both are kept in the same form. Work that
 changes the architecture is reviewed in the same way.
 
 The last column names the testbench run (by its plusarg), the Murphi model
@@ -170,3 +171,14 @@ planned has not been run yet.
        record keeps the parent port in its count field while owed. The two
        owed states are states of the record.
      - ``+test=owed``, barrier protocol model, planned
+   * - R17
+     - serious
+     - Every slice offers a token every cycle. A token spends its ``tok_``
+       credit when it leaves the queue, two cycles before it leaves the
+       slice, and the returned credit passes a register on each side, so a
+       credit comes back seven cycles after it was spent. Four credits carry
+       four tokens in seven cycles, a token rate of 57%.
+     - The ``tok_`` channel has eight credits and an eight-word receive FIFO
+       at the top (``TOKEN_CHANNEL_DEPTH``). The other channels carry
+       configuration and releases, which need no full rate, and keep four.
+     - ``+test=workload`` (``token_rate_pct``), planned
