@@ -1,7 +1,7 @@
 package mre_pkg;
 
   // sizing
-  localparam int ACTIVE_ENTRIES = 16;
+  localparam int ACTIVE_ENTRIES = 24;
   localparam int CREDIT_DEPTH = 8;
   localparam int UP_CREDIT_DEPTH = 8;
   localparam int CHANNEL_DEPTH = 4;
