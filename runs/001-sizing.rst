@@ -6,13 +6,13 @@ of three values of ``ACTIVE_ENTRIES``, with the project's synthesis script
 (registers kept as written, enables mapped to clock gates, LVT, RVT and SLVT).
 The specification estimates 22,000 cells for a slice.
 
-================= ======== ========== ============== ====================
-``ACTIVE_ENTRIES`` Cells    Registers  Area (um2)     Worst slack (ps)
-================= ======== ========== ============== ====================
-8                 11,084   3,055      4,699          -103
-16                16,183   4,170      5,423          -35
-24                22,017   5,351      6,187          -78
-================= ======== ========== ============== ====================
+================== ======== ========== ============== ====================
+``ACTIVE_ENTRIES``  Cells    Registers  Area (um2)     Worst slack (ps)
+================== ======== ========== ============== ====================
+8                  11,084   3,055      4,699          -103
+16                 16,183   4,170      5,423          -35
+24                 22,017   5,351      6,187          -78
+================== ======== ========== ============== ====================
 
 Slack here uses ideal clocks and wires estimated from fan-out, before any
 repair, so it only ranks the values. The cell count grows by about 690 cells

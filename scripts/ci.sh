@@ -1,0 +1,53 @@
+#!/bin/bash
+# The checks that CI runs on every landing, in order. Each step is a command that
+# must exit 0. Every step runs even after a failure, so that one landing shows all
+# that is broken.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# a verdict other than PARTIAL, OPEN or PASS fails the step
+signoff_step() {
+  local name="$1"
+  shift
+  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+step design-files python3 scripts/design_files.py --check
+step documents python3 scripts/check_documents.py
+signoff_step slice-function signoff/mre_slice.toml --only lock,design,bench
+signoff_step top-function signoff/mre_top.toml --only lock,design,bench,mutants
+step slice-place make slice-global-place
+step slice-equivalence make slice-equivalence
+step floorplan-check make floorplan-check
+step floorplan-check-bad-inputs make floorplan-check-test
+signoff_step slice-early signoff/mre_slice.toml --early build/mre_slice/global_place.def
+step top-synthesis make top-synth
+signoff_step top-early signoff/mre_top.toml --early build/synth/mre_top.v
+
+echo
+echo "checks: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
