@@ -54,6 +54,7 @@ def main():
 
     top = {"top": "mre_top", "files": shared + slice_units + top_units}
     top.update(common)
+    top["macros"] = ["mre_slice", "fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
     top["bench"] = {"top": "mre_tb", "files": bench_files, "inc": [], "data": [],
                     "seconds": 40, "plusargs": BENCH_RUNS}
     top["flow"] = {"config": "Makefile",

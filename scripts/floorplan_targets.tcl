@@ -7,9 +7,10 @@ set utilisation_tolerance 1.0
 set die_height 147.0
 set die_height_tolerance 0.27
 
-# The plan's slice is 82 um wide and 147 um high. A 5% change of the slice width
-# moves the die away from its 3.1:1 ratio by about 0.1, so the aspect is held to 5%.
-set core_aspect 1.79
+# The slice keeps the plan's height, and its width follows from 52% of the first
+# synthesis at 24 entries with scan flops: a core of 90.4 x 142.6 um. A 5% change
+# of the slice width moves the die's ratio by about 0.15, so the aspect is held to 5%.
+set core_aspect 1.58
 set core_aspect_tolerance_percent 5.0
 
 # Macros: master, bank number read from the instance name, side of the core and

@@ -19,6 +19,64 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# Slice port budgets: the top's budgets plus 50 ps for the top's route from the
+# die edge, and 60% of the period outside the slice on the side channels.
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["func"]
+input_ns = [0.0, 0.74]
+
+[[timing.port]]
+name = "copy_*"
+modes = ["func"]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "tok_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "tbl_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.675]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_slice_func.sdc"]

@@ -8,6 +8,11 @@ def = "build/mre_top/final.def"
 gds = "build/mre_top/final.gds"
 
 [[macro]]
+name = "mre_slice"
+lef = "build/mre_slice/abstract.lef"
+lib = { slow = "build/mre_slice/abstract_SS.lib", typical = "build/mre_slice/abstract_TT.lib", fast = "build/mre_slice/abstract_FF.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 

@@ -1,0 +1,71 @@
+# Haddock-MRE: synthesis and layout of the slice and the top
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH_DIR := build/synth
+SLICE_DIR := build/mre_slice
+
+RTL := rtl/mre_pkg.sv $(filter-out rtl/mre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_HELPER := /opt/signoff/sdc.tcl
+LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+SLICE_NETLIST := $(SYNTH_DIR)/mre_slice.v
+SLICE_FLOW_SDC := constraints/mre_slice_flow.sdc
+SLICE_MACROS := fakeram_256x128 fakeregfile_128x64
+
+TOP_NETLIST := $(SYNTH_DIR)/mre_top.v
+TOP_FLOW_SDC := constraints/mre_top_flow.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all slice FORCE
+.PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
+.PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
+.PHONY: top-synth ci floorplan-check floorplan-check-test
+
+all: slice
+
+slice: slice-place
+
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_DIR)/floorplan.odb
+slice-power-grid: $(SLICE_DIR)/power_grid.odb
+slice-scan-swap: $(SLICE_DIR)/scan_swap.odb
+slice-global-place: $(SLICE_DIR)/global_place.odb
+slice-scan-stitch: $(SLICE_DIR)/scan_stitch.odb
+slice-place: $(SLICE_DIR)/detail_place.odb
+slice-synth-equivalence: $(SYNTH_DIR)/mre_slice.equivalence/pass
+slice-equivalence: $(SLICE_DIR)/equivalence/pass
+
+# The top's layout stages follow the slice's pattern once its floorplan exists.
+top-synth: $(TOP_NETLIST)
+
+# checks
+ci:
+	bash scripts/ci.sh
+
+floorplan-check: $(SLICE_DIR)/detail_place.odb
+	FLOORPLAN_DEF=$(SLICE_DIR)/detail_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+floorplan-check-test: $(SLICE_DIR)/detail_place.odb
+	sh tests/floorplan/run.sh
+
+clean-slice:
+	rm -rf $(SLICE_DIR) $(SYNTH_DIR)/mre_slice.*
+
+# Every stage keeps a digest of what it reads (sources, scripts, constraints,
+# settings and the tools' versions) and runs again only when that digest changes,
+# not when file dates do, since the checkout is laid anew for each session.
+# $(call digest,FILES,WORDS) writes the digest of the files' contents and the words
+# to the target, and leaves the target's date alone when the digest is unchanged.
+define digest
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+FORCE:
+
+include tools/flow.mk
+include tools/top.mk
+-include models/model.mk

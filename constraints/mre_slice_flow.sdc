@@ -1,0 +1,52 @@
+# mre_slice, functional clock for synthesis and layout (ps, fF)
+
+# core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port delays count from the mean clock arrival at the slice's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# crossbar: descriptors, credits and copies
+set_input_delay {*}$outside -max 550 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -max 675 [get_ports desc_ready]
+set_output_delay {*}$outside -min 0 [get_ports desc_ready]
+set_input_delay {*}$outside -max 740 [get_ports {credit_return[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {credit_return[*]}]
+set_output_delay {*}$outside -max 675 [get_ports {copy_valid copy_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {copy_valid copy_data[*]}]
+
+# channels to and from the top: 60% of the period outside the slice
+set side_inputs [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]
+set side_outputs [get_ports {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
+set_input_delay {*}$outside -max 750 $side_inputs
+set_input_delay {*}$outside -min 0 $side_inputs
+set_output_delay {*}$outside -max 750 $side_outputs
+set_output_delay {*}$outside -min 0 $side_outputs
+
+# reset, scan enable and scan chains
+# Scan enable gets no case analysis here, unlike in the sign-off modes, so that
+# shift paths into the SI pins get hold repair and scan_en gets a buffer tree.
+set_input_delay {*}$outside -max 550 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 675 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,72 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_fifo.sv",
+    "rtl/mre_credit_counter.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sram_256x128.sv",
+    "rtl/mre_rf_128x64.sv",
+    "rtl/mre_slice_channels.sv",
+    "rtl/mre_slice_credits.sv",
+    "rtl/mre_slice_entries.sv",
+    "rtl/mre_slice_lookup.sv",
+    "rtl/mre_slice_pick.sv",
+    "rtl/mre_slice_queue.sv",
+    "rtl/mre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mre_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_copy_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "rtl/mre_barrier_bank.sv",
+      "rtl/mre_config_decoder.sv",
+      "rtl/mre_sram_256x64.sv",
+      "rtl/mre_token_switch.sv",
+      "rtl/mre_up_output.sv",
+      "rtl/mre_top.sv",
+      "tb/mre_model.sv",
+      "tb/mre_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mre_slice_func.sdc"
+    ]
+  }
+}
