@@ -144,8 +144,10 @@ Bits      Field        Meaning
 
 A token is counted when the record is in ``COUNT``, ``expected`` is not 0 and
 the token's epoch equals the record's. Every other token is dropped and adds
-one to the bank's error counter. When ``count`` reaches ``expected`` the
-barrier completes and ``count`` returns to 0:
+one to the bank's error counter. When ``count`` plus the arrivals of one
+update reaches or passes ``expected``, the barrier completes and ``count``
+returns to 0. Arrivals beyond ``expected`` in that update can only come from a
+misconfigured tree, and each adds one to the error counter:
 
 * At the root (role 1) the engine reads the barrier's child bitmap and hands a
   release to slice ``b`` for bank ``b``. The release carries the completed
