@@ -68,4 +68,5 @@ FORCE:
 
 include tools/flow.mk
 include tools/top.mk
+include tools/sim.mk
 -include models/model.mk
