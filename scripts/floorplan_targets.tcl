@@ -4,13 +4,14 @@
 set design mre_slice
 set utilisation_percent 52.0
 set utilisation_tolerance 1.0
-set die_height 147.0
+set die_height 160.0
 set die_height_tolerance 0.27
 
-# The slice keeps the plan's height, and its width follows from 52% of the first
-# synthesis at 24 entries with scan flops: a core of 90.4 x 142.6 um. A 5% change
-# of the slice width moves the die's ratio by about 0.15, so the aspect is held to 5%.
-set core_aspect 1.58
+# The slice is 160 um high, so that the die comes near 3:1, and its width follows
+# from 52% of the first synthesis at 24 entries with scan flops: a core of about
+# 82.9 x 155.5 um. A 5% change of the slice width moves the die's ratio by about
+# 0.15, so the aspect is held to 5%.
+set core_aspect 1.876
 set core_aspect_tolerance_percent 5.0
 
 # Macros: master, bank number read from the instance name, side of the core and

@@ -18,12 +18,14 @@ foreach library [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Outline. The height is the plan's 147 um, shared with the top's column; the width
-# follows from the cell and macro area at 52% utilisation. Flops count at the area
+# Outline. The height is shared with the top's column. The plan's 147 um gave a die
+# of 3.5:1 once the first synthesis set the slice and column areas, so the slices
+# stand 160 um high, which brings the die near 3:1. The width follows from the cell
+# and macro area at 52% utilisation. Flops count at the area
 # of their scan twins, since they are swapped before placement. The core starts
 # 2.16 um in, on the macros' grid below.
 set utilisation 0.52
-set die_height 147.0
+set die_height 160.0
 set margin 2.16
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_distance 25.0
