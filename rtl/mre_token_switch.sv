@@ -51,7 +51,7 @@ module mre_token_switch
   logic [1:0] winner [BANKS];
   logic [BANKS-1:0] bank_take;
   logic [1:0] pointer [BANKS];
-  logic [2:0] startup_count;
+  logic [3:0] startup_count;
 
   // coarse gate
   assign switch_enable = !rst_n
@@ -71,7 +71,7 @@ module mre_token_switch
   for (genvar k = 0; k < SLICES; k++) begin : g_fifo
     mre_fifo #(
       .WIDTH(TOK_WIDTH),
-      .DEPTH(CHANNEL_DEPTH)
+      .DEPTH(TOKEN_CHANNEL_DEPTH)
     ) u_fifo (
       .clk(switch_clk),
       .rst_n(rst_n),
@@ -152,15 +152,15 @@ module mre_token_switch
     end
   end
 
-  // The slices start with no tok_ credit. Their four credits go out only
+  // The slices start with no tok_ credit. Their eight credits go out only
   // after the banks have cleared every record.
-  assign startup_pulse = sweep_done && startup_count != 3'(CHANNEL_DEPTH);
+  assign startup_pulse = sweep_done && startup_count != 4'(TOKEN_CHANNEL_DEPTH);
 
   always_ff @(posedge switch_clk) begin
     if (!rst_n) begin
       startup_count <= '0;
     end else if (startup_pulse) begin
-      startup_count <= startup_count + 3'd1;
+      startup_count <= startup_count + 4'd1;
     end
   end
 
