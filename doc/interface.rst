@@ -351,6 +351,12 @@ writes ``count`` to 0 and ``state`` to ``COUNT`` in all its records, one word
 per cycle, so 128 cycles. ``expected``, ``group`` and ``epoch`` keep their
 values, so a barrier starts again at the epoch it was counting.
 
+A reset can leave the switches of one tree on different epochs of a barrier,
+for example when it falls between the root's completion and the child's
+receipt of the release. Such a barrier never completes. After a reset,
+software must therefore write every arrival record of the tree (``RECORD_WRITE``)
+to a common epoch before tokens of that barrier are sent again.
+
 What a reset loses: every descriptor accepted and not yet fully replicated,
 every token and release in flight, every owed completion, and the arrivals
 already counted. The system must flush, with the same reset, the crossbar
