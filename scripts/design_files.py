@@ -56,7 +56,7 @@ def main():
     top.update(common)
     top["macros"] = ["mre_slice", "fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
     top["bench"] = {"top": "mre_tb", "files": bench_files, "inc": [], "data": [],
-                    "seconds": 40, "plusargs": BENCH_RUNS}
+                    "seconds": 40, "timescale": "1ns/1ps", "plusargs": BENCH_RUNS}
     top["flow"] = {"config": "Makefile",
                    "sdc": ["constraints/mre_top_func.sdc"]}
 
@@ -65,7 +65,8 @@ def main():
     slice_design["macros"] = ["fakeram_256x128", "fakeregfile_128x64"]
     slice_design["bench"] = {"top": "mre_tb", "files": top_units + bench_files,
                              "instance": "dut.u_slice0", "inc": [], "data": [],
-                             "seconds": 40, "plusargs": ["+test=workload"]}
+                             "seconds": 40, "timescale": "1ns/1ps",
+                             "plusargs": ["+test=workload"]}
     slice_design["flow"] = {"config": "Makefile",
                             "sdc": ["constraints/mre_slice_func.sdc"]}
 
