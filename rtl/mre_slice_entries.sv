@@ -71,7 +71,9 @@ module mre_slice_entries #(
   always_comb begin
     free_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      free_count = free_count + COUNT_WIDTH'(~busy[i]);
+      if (!busy[i]) begin
+        free_count = free_count + COUNT_WIDTH'(1);
+      end
     end
   end
 
