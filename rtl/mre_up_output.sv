@@ -75,8 +75,11 @@ module mre_up_output
   assign high_request = {response_request && !grant_q[RESPONSE] && !grant_qq[RESPONSE], drain_request};
   assign low_request = token_request;
 
+  // The rotated position is one bit wider than the pointer, because pointer
+  // 4 plus offset 4 would wrap to 0 in three bits and skip requester 3.
   always_comb begin
     logic found;
+    logic [3:0] position;
     logic [2:0] high_index;
     logic [1:0] low_index;
     logic [7:0] high_padded;
@@ -85,9 +88,10 @@ module mre_up_output
     pick = '0;
     found = 1'b0;
     for (int offset = 0; offset < REQUESTERS; offset++) begin
-      high_index = (high_pointer + 3'(offset) >= 3'(REQUESTERS))
-                   ? high_pointer + 3'(offset) - 3'(REQUESTERS)
-                   : high_pointer + 3'(offset);
+      position = {1'b0, high_pointer} + 4'(offset);
+      high_index = (position >= 4'(REQUESTERS))
+                   ? 3'(position - 4'(REQUESTERS))
+                   : 3'(position);
       if (!found && high_padded[high_index]) begin
         found = 1'b1;
         pick[high_index] = 1'b1;
