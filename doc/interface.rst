@@ -98,7 +98,7 @@ error, and the counter then saturates at 15. A credit pulse sampled at edge
 ``n`` can be spent by a copy sampled at edge ``n+2`` at the earliest. A credit
 returned and a copy issued to the same output in one cycle are both counted.
 
-Up to ``ACTIVE_ENTRIES`` (16) headers and releases are replicated at the same
+Up to ``ACTIVE_ENTRIES`` (24) headers and releases are replicated at the same
 time in each slice. Among the entries that have a port with credit, the slice
 serves the oldest one, so copies from one slice to one output leave in the
 order in which their headers were accepted. Copies to different outputs, and

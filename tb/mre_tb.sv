@@ -1292,6 +1292,9 @@ package mre_bench_pkg;
       wait_releases(0, 150, "root completion while rel_ owes");
       read_record(0, barriers[8]);
       read_record(1, barriers[9]);
+      // the reads must be accepted before the credits come back, because a drain
+      // and a later read of the record may meet in any order
+      wait_all_sent();
       wait_reads();
 
       hold_return[64 * 3 + child_port] = 1'b0;
