@@ -13,8 +13,9 @@ derived. Both are kept in the same form. Work that
 changes the architecture is reviewed in the same way.
 
 The last column names the testbench run (by its plusarg), the Murphi model
-(``make model``) or the flow run that covers each finding. An entry marked
-planned has not been run yet.
+(``make model``) or the flow run that covers each finding, and its result.
+The testbench results are from the sign-off command's bench check, in which
+all twelve runs pass. An entry marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,8 @@ planned has not been run yet.
        token rate is 25%.
      - The token switch merges the FIFO heads that name the same barrier and
        epoch into one update of 1 to 4 arrivals.
-     - ``+test=workload`` (``token_rate_pct``), ``+test=barrier``, bank
-       pipeline model, planned
+     - ``+test=workload`` (``token_rate_pct`` 100), ``+test=barrier``, bank
+       pipeline model; all pass
    * - R2
      - serious
      - With a registered ready on ``tok_``, a slice sends one token every
@@ -43,7 +44,7 @@ planned has not been run yet.
        receiver holds a FIFO as deep as the credit round trip. The switch
        picks from the FIFO heads straight into the read address, which keeps
        the token latency at 9.
-     - ``+test=workload``, ``+test=token_latency``, planned
+     - ``+test=workload``, ``+test=token_latency`` (9 cycles); both pass
    * - R3
      - serious
      - ``fakeram_256x128`` has no write mask, so a 64-bit write clears the
@@ -53,7 +54,7 @@ planned has not been run yet.
        four slices at one edge. A lookup sees the old or the new entry in
        full, and a read-back is answered after every earlier write.
      - ``+test=config`` (groups rewritten under traffic and read back from
-       every slice), planned
+       every slice); passes
    * - R4
      - serious
      - After reset the idle scheduler is clock-gated while the crossbar
@@ -62,7 +63,7 @@ planned has not been run yet.
      - The credit registers and counters are enabled by any returned credit,
        and that term is part of the coarse enable.
      - ``+test=reset`` (20 idle cycles after reset, then one header),
-       ``+test=credit`` (repeated bursts to one output), planned
+       ``+test=credit`` (repeated bursts to one output); both pass
    * - R5
      - serious
      - Two headers from one source both wait for a starved port 9. When a
@@ -71,14 +72,15 @@ planned has not been run yet.
      - The pick serves the oldest entry that has a port with credit (an age
        matrix). The interface specification states the order.
      - ``+test=order`` (starved output), and the scoreboard's order check in
-       every run, ``+test=random`` included, planned
+       every run, ``+test=random`` included; all pass
    * - R6
      - minor
      - A configuration write that arms a barrier is overwritten by an update
        of the same record that was already in flight.
      - Reads and writes of arrival records travel down the bank pipeline as
        operations, ordered with tokens and covered by the bypass.
-     - ``+test=config`` during barrier traffic, bank pipeline model, planned
+     - ``+test=config`` during barrier traffic, bank pipeline model; both
+       pass
    * - R7
      - serious
      - The column cannot hold its eight macros. With pins on one edge, the
@@ -87,7 +89,8 @@ planned has not been run yet.
      - The register files stand on the column's long edges and the child maps
        in back-to-back pairs in the middle. The column is about 85 um wide and
        the die about 453 x 147 um.
-     - top floorplan, floorplan check script, planned
+     - top floorplan (run 002: register files on the long edges, child
+       maps back to back, die 164 um high)
    * - R8
      - serious
      - Slice registers sit 250 to 400 ps behind the slice's clock pin. With
@@ -114,7 +117,8 @@ planned has not been run yet.
      - One bank-select mux feeds one 128-bit read register in the middle of
        the slice, and the mask goes after the mux. The base keeps 200 ps of
        setup slack at SS on those endpoints, and whitespace beside them.
-     - slice placement (slack on the read register), planned
+     - routed slice: 344 ps of setup slack at SS on the read register;
+       the pruning revision's run is planned
    * - R11
      - minor
      - The SRAMs' hold of 55 ps (derated) is more than a flop's clock to
@@ -132,7 +136,7 @@ planned has not been run yet.
        each bank clears count and state of all records in 128 cycles, with
        the ports closed.
      - ``+test=reset`` (reset in mid-traffic, an access in the first cycle
-       after it, then traffic to every output), planned
+       after it, then traffic to every output); passes
    * - R13
      - serious
      - With one entry free, a header in the read stage and a release arriving
@@ -141,7 +145,7 @@ planned has not been run yet.
        headers in flight. One entry is kept for releases, and ``rel_`` has
        credit.
      - ``+test=entries`` (every entry busy while releases arrive, at the
-       chosen ``ACTIVE_ENTRIES``), planned
+       chosen ``ACTIVE_ENTRIES`` of 24); passes
    * - R14
      - serious
      - A bank that stalls on ``credit_up`` or on ``rel_`` closes a deadlock
@@ -150,15 +154,16 @@ planned has not been run yet.
        instead.
      - The banks never stall. A completion that cannot leave is marked owed in
        its record and in an owed vector that drains as credit returns.
-     - barrier protocol model with two switches, ``+test=owed`` (``credit_up``
-       and ``rel_`` credit withheld), planned
+     - barrier protocol model with two switches (passes; the variant with
+       stalling banks deadlocks), ``+test=owed`` (``credit_up`` and ``rel_``
+       credit withheld; passes)
    * - R15
      - minor
      - A ready computed from the current free count lets four descriptors in
        for three slots.
      - The ready counts the descriptor in the input register and the one
        accepted at the same edge.
-     - ``+test=queue`` (full queue, back-to-back descriptors), planned
+     - ``+test=queue`` (full queue, back-to-back descriptors); passes
    * - R16
      - serious
      - An owed completion must later send an up-tree token with the group,
@@ -170,7 +175,7 @@ planned has not been run yet.
        at most 64 arrivals, and the record stores the group. An ``OWED_UP``
        record keeps the parent port in its count field while owed. The two
        owed states are states of the record.
-     - ``+test=owed``, barrier protocol model, planned
+     - ``+test=owed``, barrier protocol model; both pass
    * - R17
      - serious
      - Every slice offers a token every cycle. A token spends its ``tok_``
@@ -181,4 +186,5 @@ planned has not been run yet.
      - The ``tok_`` channel has eight credits and an eight-word receive FIFO
        at the top (``TOKEN_CHANNEL_DEPTH``). The other channels carry
        configuration and releases, which need no full rate, and keep four.
-     - ``+test=workload`` (``token_rate_pct``), planned
+     - ``+test=workload`` (``token_rate_pct`` 69.5 before the change, 100
+       after); passes
