@@ -1009,7 +1009,46 @@ package mre_bench_pkg;
         bench_error($sformatf("a credit met a copy on its output in only %0d cycles", same_cycle_count));
       for (int k = 0; k < SLICES; k++) hold_return[64 * k + ports[k]] = 1'b0;
       settle();
+      lone_last_copy();
       finish_checks();
+    endtask
+
+    // The last copy of a burst, taken when no other entry of the slice is busy, still spends its credit.
+    // A header to port 24 waits behind 1 to 21 wide headers to the upper half of the ports, which have
+    // credit and are served first, so no credit of a port near 24 comes back when it is sent.
+    task lone_last_copy();
+      int lone_port = 24;
+      int wide[4];
+      for (int g = 0; g < 4; g++) begin
+        wide[g] = 79 + g;
+        write_group(g, wide[g], plain_entry(random_ports(24, 64'hffff_ffff)));
+        read_group(g, wide[g], 0, g);
+      end
+      write_group(0, 78, plain_entry(64'd1 << lone_port));
+      read_group(0, 78, 0, 0);
+      settle();
+
+      for (int ahead = 1; ahead < ACTIVE_ENTRIES - 1; ahead += 4) begin
+        for (int k = 0; k < SLICES; k++) begin
+          for (int i = 0; i < ahead; i++) send_header(k, wide[i % 4]);
+          send_header(k, 78);
+        end
+        settle();
+      end
+
+      // with returns held, port 24 of every slice takes exactly its depth
+      for (int k = 0; k < SLICES; k++) begin
+        hold_return[64 * k + lone_port] = 1'b1;
+        repeat (CREDIT_DEPTH + 4) send_header(k, 78);
+      end
+      for (int k = 0; k < SLICES; k++) wait_outstanding(64 * k + lone_port, CREDIT_DEPTH, 300);
+      run(40);
+      for (int k = 0; k < SLICES; k++)
+        if (outstanding[64 * k + lone_port] != CREDIT_DEPTH)
+          bench_error($sformatf("slice %0d took %0d copies to port %0d with no credit back, not %0d", k,
+                                outstanding[64 * k + lone_port], lone_port, CREDIT_DEPTH));
+      for (int k = 0; k < SLICES; k++) hold_return[64 * k + lone_port] = 1'b0;
+      settle();
     endtask
 
     // releases arriving while every entry is busy
@@ -1183,7 +1222,8 @@ package mre_bench_pkg;
       for (int i = owed_from; i < owed_from + 4; i++) read_record(3, owed_barriers[i]);
       settle();
       owed_token_pulses();
-      owed_release_full_slice();
+      owed_release_full_slice(3, 260);
+      owed_release_full_slice(1, 290);
       finish_checks();
     endtask
 
@@ -1248,59 +1288,73 @@ package mre_bench_pkg;
       settle();
     endtask
 
-    // Releases owed because the slice that replicates them is full of headers for the same output.
-    task owed_release_full_slice();
+    // Releases owed because the slice that replicates them is full of headers for the same output. The
+    // other three slices send the tokens, and the bank that owes must go on counting its own tokens.
+    task owed_release_full_slice(int slice, int first_group);
+      int sources[3];
       int child_port = random_below(PORTS);
       int groups[10];
       int barriers[10];
       int epochs[10];
+      int other_bank = (slice + 1) % 4;
+      int root_barrier = 4 * 150 + other_bank;
       int root_epoch = random_below(64);
+      int inner_barrier = 4 * 151 + slice;
+      int inner_epoch = random_below(64);
       int other = (child_port + 1 + random_below(PORTS - 1)) % PORTS;
-      longint previous = copies_to[64 * 3 + other];
-      write_group(3, 260, plain_entry((64'd1 << child_port) | (64'd1 << other)));
-      read_group(3, 260, 0, 3);
+      longint previous = copies_to[64 * slice + other];
+      int found = 0;
+      for (int k = 0; k < SLICES; k++) if (k != slice) sources[found++] = k;
+      write_group(slice, first_group, plain_entry((64'd1 << child_port) | (64'd1 << other)));
+      read_group(slice, first_group, 0, slice);
       for (int i = 0; i < 10; i++) begin
-        groups[i] = 261 + i;
-        barriers[i] = 4 * (110 + i) + 3;
+        groups[i] = first_group + 1 + i;
+        barriers[i] = 4 * (110 + i) + slice;
         epochs[i] = random_below(64);
-        setup_barrier(i % 3, groups[i], barriers[i], ROLE_ROOT, 0, 2, epochs[i], 64'd1 << child_port);
+        setup_barrier(sources[i % 3], groups[i], barriers[i], ROLE_ROOT, 0, 2, epochs[i], 64'd1 << child_port);
       end
-      setup_barrier(0, 271, 4 * 120, ROLE_ROOT, 0, 2, root_epoch, random_ports(2));
+      setup_barrier(sources[0], first_group + 11, root_barrier, ROLE_ROOT, 0, 2, root_epoch, random_ports(2));
+      setup_barrier(sources[1], first_group + 12, inner_barrier, ROLE_INTERIOR, random_below(PORTS), 2, inner_epoch,
+                    random_ports(2));
       settle();
 
-      hold_return[64 * 3 + child_port] = 1'b1;
-      repeat (CREDIT_DEPTH + 40) send_header(3, 260);
+      hold_return[64 * slice + child_port] = 1'b1;
+      repeat (CREDIT_DEPTH + 40) send_header(slice, first_group);
       run(120);
-      if (copies_to[64 * 3 + other] - previous != CREDIT_DEPTH + ACTIVE_ENTRIES - 1)
-        bench_error($sformatf("slice 3 holds %0d waiting headers, not %0d, so releases find more than the kept entry",
-                              copies_to[64 * 3 + other] - previous - CREDIT_DEPTH, ACTIVE_ENTRIES - 1));
+      if (copies_to[64 * slice + other] - previous != CREDIT_DEPTH + ACTIVE_ENTRIES - 1)
+        bench_error($sformatf("slice %0d holds %0d waiting headers, not %0d, so releases find more than the kept entry",
+                              slice, copies_to[64 * slice + other] - previous - CREDIT_DEPTH, ACTIVE_ENTRIES - 1));
       for (int i = 0; i < 10; i++) begin
         // The kept entry and the rel_ FIFO hold five releases, so from the ninth on rel_ can only owe.
-        if (i == 8) model.release_blocked[3] = 1'b1;
-        send_token(i % 3, groups[i], epochs[i]);
-        send_token((i + 1) % 3, groups[i], epochs[i]);
-        wait_sent(i % 3);
-        wait_sent((i + 1) % 3);
+        if (i == 8) model.release_blocked[slice] = 1'b1;
+        send_token(sources[i % 3], groups[i], epochs[i]);
+        send_token(sources[(i + 1) % 3], groups[i], epochs[i]);
+        wait_sent(sources[i % 3]);
+        wait_sent(sources[(i + 1) % 3]);
       end
       run(60);
 
-      // tokens and headers are still taken
-      repeat (4) send_header(3, 260);
-      wait_sent(3, 60);
-      send_token(1, 271, root_epoch);
-      send_token(2, 271, root_epoch);
-      wait_releases(0, 150, "root completion while rel_ owes");
-      read_record(0, barriers[8]);
-      read_record(1, barriers[9]);
+      // tokens and headers are still taken, by this bank too
+      repeat (4) send_header(slice, first_group);
+      wait_sent(slice, 60);
+      send_token(sources[1], first_group + 11, root_epoch);
+      send_token(sources[2], first_group + 11, root_epoch);
+      wait_releases(other_bank, 150, "root completion while rel_ owes");
+      send_token(sources[0], first_group + 12, inner_epoch);
+      send_token(sources[2], first_group + 12, inner_epoch);
+      wait_tokens(60, $sformatf("interior completion in bank %0d while it owes releases", slice));
+      read_record(sources[0], barriers[8]);
+      read_record(sources[1], barriers[9]);
       // the reads must be accepted before the credits come back, because a drain
       // and a later read of the record may meet in any order
       wait_all_sent();
       wait_reads();
 
-      hold_return[64 * 3 + child_port] = 1'b0;
-      model.release_blocked[3] = 1'b0;
+      hold_return[64 * slice + child_port] = 1'b0;
+      model.release_blocked[slice] = 1'b0;
       settle();
-      for (int i = 0; i < 10; i++) read_record(i % 3, barriers[i]);
+      for (int i = 0; i < 10; i++) read_record(sources[i % 3], barriers[i]);
+      read_record(sources[2], inner_barrier);
       read_all_errors();
       settle();
     endtask
@@ -1334,6 +1388,54 @@ package mre_bench_pkg;
         settle();
       end
       read_record(0, 4 * 131 + 2);
+      settle();
+    endtask
+
+    // All four slices send tokens to one bank in the same cycle, split between two of its barriers (three
+    // and one, or two and two), after a lone token from each slice in turn. Each token counts for its own
+    // barrier only, so both barriers complete. Barrier 0 of each bank takes the lone tokens too.
+    task token_splits();
+      int expected[4] = '{1, 3, 2, 2};
+      int epochs[4][4];
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          epochs[b][j] = random_below(64);
+          setup_barrier(j, 190 + 4 * b + j, 4 * (140 + 4 * b + j) + b, ROLE_ROOT, 0, expected[j], epochs[b][j],
+                        random_ports(2));
+        end
+      end
+      settle();
+
+      for (int b = 0; b < 4; b++) begin
+        for (int split = 0; split < 7; split++) begin
+          for (int sender = 0; sender < SLICES; sender++) begin
+            int target[4];
+            send_token(sender, 190 + 4 * b, epochs[b][0]);
+            epochs[b][0] = (epochs[b][0] + 1) % 64;
+            wait_releases(b, 60, "lone token");
+
+            // splits 0 to 3 leave slice 'split' alone, 4 to 6 pair slice 0 with slice 'split - 3'
+            for (int k = 0; k < SLICES; k++) begin
+              if (split < 4) target[k] = (k == split) ? 0 : 1;
+              else target[k] = (k == 0 || k == split - 3) ? 2 : 3;
+              send_token(k, 190 + 4 * b + target[k], epochs[b][target[k]]);
+            end
+            if (split < 4) begin
+              epochs[b][0] = (epochs[b][0] + 1) % 64;
+              epochs[b][1] = (epochs[b][1] + 1) % 64;
+            end else begin
+              epochs[b][2] = (epochs[b][2] + 1) % 64;
+              epochs[b][3] = (epochs[b][3] + 1) % 64;
+            end
+            wait_releases(b, 60, $sformatf("split %0d of bank %0d after a lone token from slice %0d", split, b,
+                                           sender));
+            if (last_accept_edge[0] != last_accept_edge[1] || last_accept_edge[0] != last_accept_edge[2] ||
+                last_accept_edge[0] != last_accept_edge[3])
+              $display("note: the tokens of split %0d were not taken in one cycle", split);
+          end
+        end
+      end
+      read_all_errors();
       settle();
     endtask
 
@@ -1541,6 +1643,7 @@ package mre_bench_pkg;
       // four barriers of one bank in one cycle
       for (int k = 0; k < SLICES; k++) send_token(k, 175 + k, bank1_epochs[k]);
       settle();
+      token_splits();
 
       owed_contention();
 
