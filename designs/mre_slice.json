@@ -61,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=header_latency",
+      "+test=token_latency",
+      "+test=reset",
+      "+test=config",
+      "+test=order",
+      "+test=credit",
+      "+test=entries",
+      "+test=owed",
+      "+test=queue",
+      "+test=barrier",
+      "+test=random +seed=1"
     ]
   },
   "flow": {

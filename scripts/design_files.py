@@ -66,7 +66,7 @@ def main():
     slice_design["bench"] = {"top": "mre_tb", "files": top_units + bench_files,
                              "instance": "dut.u_slice0", "inc": [], "data": [],
                              "seconds": 40, "timescale": "1ns/1ps",
-                             "plusargs": ["+test=workload"]}
+                             "plusargs": BENCH_RUNS}
     slice_design["flow"] = {"config": "Makefile",
                             "sdc": ["constraints/mre_slice_func.sdc"]}
 
