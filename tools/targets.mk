@@ -1,0 +1,136 @@
+# Targets that sign-off does not measure (scripts/targets/). They read the final
+# views of each level's last whole sign-off run, or with TARGET_VIEWS=placed the
+# placed databases with estimated parasitics. Run them with make -k targets.
+
+TARGETS_DIR := build/targets
+TARGET_VIEWS ?= final
+TARGET_LAYOUT := laypnr -threads 2 -no_splash -exit
+
+SLICE_SIGNOFF ?= build/signoff/mre_slice
+TOP_SIGNOFF ?= build/signoff/mre_top
+SLICE_VIEW_LEF ?= $(SLICE_DIR)/abstract.lef
+
+ifeq ($(TARGET_VIEWS),placed)
+SLICE_VIEW_DEF ?= $(SLICE_DIR)/detail_place.def
+TOP_VIEW_DEF ?= $(TOP_DIR)/detail_place.def
+SLICE_VIEW_NETLIST ?= $(TARGETS_DIR)/placed/mre_slice.v
+TOP_VIEW_NETLIST ?= $(TARGETS_DIR)/placed/mre_top.v
+$(foreach corner,SS TT FF,$(eval SLICE_SPEF_$(corner) ?= $(TARGETS_DIR)/placed/mre_slice.spef))
+$(foreach corner,SS TT FF,$(eval TOP_SPEF_$(corner) ?= $(TARGETS_DIR)/placed/mre_top.spef))
+VIEW_NOTE ?= from placed databases, estimated parasitics
+else
+SLICE_VIEW_DEF ?= $(SLICE_SIGNOFF)/layout/final.def
+TOP_VIEW_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+SLICE_VIEW_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+TOP_VIEW_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+$(foreach corner,SS TT FF,$(eval SLICE_SPEF_$(corner) ?= $(SLICE_SIGNOFF)/parasitics/$(corner).spef))
+$(foreach corner,SS TT FF,$(eval TOP_SPEF_$(corner) ?= $(TOP_SIGNOFF)/parasitics/$(corner).spef))
+VIEW_NOTE ?=
+endif
+
+# The views in the environment of the timing and power sessions
+VIEWS = SLICE_NETLIST=$(SLICE_VIEW_NETLIST) TOP_NETLIST=$(TOP_VIEW_NETLIST) \
+  $(foreach corner,SS TT FF,SLICE_SPEF_$(corner)=$(SLICE_SPEF_$(corner)) TOP_SPEF_$(corner)=$(TOP_SPEF_$(corner)))
+
+TARGET_CHECKS := targets-cells targets-outline targets-ir targets-flat targets-clock-tree targets-power
+.PHONY: targets $(TARGET_CHECKS) targets-placed-views targets-activity targets-test
+
+targets: $(TARGET_CHECKS)
+
+# Netlists and estimated parasitics of the placed levels. They are written
+# afresh from the databases as they stand, so that these checks never start
+# the layout flow.
+targets-placed-views:
+	@mkdir -p $(TARGETS_DIR)/placed
+	STAGE_IN=$(SLICE_DIR)/detail_place.odb NETLIST_OUT=$(TARGETS_DIR)/placed/mre_slice.v \
+	  SPEF_OUT=$(TARGETS_DIR)/placed/mre_slice.spef MACROS="$(SLICE_MACROS)" \
+	  $(TARGET_LAYOUT) -log $(TARGETS_DIR)/placed/mre_slice.log scripts/targets/placed_views.tcl > /dev/null
+	STAGE_IN=$(TOP_DIR)/detail_place.odb NETLIST_OUT=$(TARGETS_DIR)/placed/mre_top.v \
+	  SPEF_OUT=$(TARGETS_DIR)/placed/mre_top.spef MACROS="$(TOP_MACROS)" \
+	  $(TARGET_LAYOUT) -log $(TARGETS_DIR)/placed/mre_top.log scripts/targets/placed_views.tcl > /dev/null
+
+ifeq ($(TARGET_VIEWS),placed)
+targets-flat targets-clock-tree targets-activity targets-power: targets-placed-views
+endif
+
+# Vt mix and clock gating, from each level's DEF, and the top's outline, slice
+# row, pin edges and layers. openroad's own messages go to the log.
+targets-cells:
+	@mkdir -p $(TARGETS_DIR)
+	CELLS_DEF=$(SLICE_VIEW_DEF) openroad -exit -no_splash scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_slice.log 2>&1; \
+	  slice=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/cells_slice.log; \
+	  CELLS_DEF=$(TOP_VIEW_DEF) CELLS_LEFS=$(SLICE_VIEW_LEF) openroad -exit -no_splash scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_top.log 2>&1; \
+	  top=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/cells_top.log; \
+	  test $$slice = 0 -a $$top = 0
+
+targets-outline:
+	@mkdir -p $(TARGETS_DIR)
+	OUTLINE_DEF=$(TOP_VIEW_DEF) SLICE_LEF=$(SLICE_VIEW_LEF) openroad -exit -no_splash scripts/targets/top_outline.tcl \
+	  > $(TARGETS_DIR)/outline.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/outline.log; exit $$status
+
+# Static IR drop of both levels added, from sign-off's reports
+SLICE_REPORT ?= $(SLICE_SIGNOFF)/report.json
+TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
+targets-ir:
+	SLICE_REPORT=$(SLICE_REPORT) TOP_REPORT=$(TOP_REPORT) tclsh scripts/targets/ir_sum.tcl
+
+# Flat timing and clock trees, in sta sessions two at a time
+targets-flat:
+	$(VIEWS) FLAT_NOTE="$(VIEW_NOTE)" FLAT_OUT=$(TARGETS_DIR)/flat tclsh scripts/targets/flat_timing.tcl
+
+targets-clock-tree:
+	$(VIEWS) CLOCK_OUT=$(TARGETS_DIR)/clock_tree tclsh scripts/targets/clock_tree.tcl
+
+# Idle power. The simulator runs the workload on the final netlists three times:
+# whole, for its verdict and windows, then once for each window's activity,
+# which it writes as SAIF from the window's start and stops at its end.
+POWER_DIR := $(TARGETS_DIR)/power
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+POWER_BENCH = rtl/mre_pkg.sv $(SLICE_VIEW_NETLIST) $(TOP_VIEW_NETLIST) \
+  sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv tb/mre_model.sv tb/mre_tb.sv
+POWER_SIM = poppy sim --top mre_tb -nospecify +test=workload +period_ns=1.25 --threads 2 -f $(POWER_DIR)/models.f $(POWER_BENCH)
+
+# The kit's models are RVT only: the LVT and SLVT cells are copies under their names.
+$(POWER_DIR)/models.f: $(wildcard $(CELL_MODELS)/*.v)
+	@mkdir -p $(POWER_DIR)/models
+	@rm -f $@
+	@for file in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	  echo "-v $$file" >> $@; \
+	  for vt in L SL; do \
+	    copy=$(POWER_DIR)/models/$$(basename $$file .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $$copy; \
+	    echo "-v $$copy" >> $@; \
+	  done; \
+	done
+
+targets-activity: $(POWER_DIR)/models.f
+	$(POWER_SIM) > $(POWER_DIR)/workload.log 2>&1 || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	@grep -E '^(FIGURE|BENCH)' $(POWER_DIR)/workload.log
+	@for window in busy idle; do \
+	  start=$$(sed -n "s/^FIGURE $${window}_start_ns //p" $(POWER_DIR)/workload.log); \
+	  end=$$(sed -n "s/^FIGURE $${window}_end_ns //p" $(POWER_DIR)/workload.log); \
+	  test -n "$$start" -a -n "$$end" || { echo "no $$window window in the workload's log"; exit 1; }; \
+	  rm -f $(POWER_DIR)/$$window.saif; \
+	  echo "$$window window $$start to $$end ns"; \
+	  $(POWER_SIM) --activity $(POWER_DIR)/$$window.saif --activity-scope mre_tb.dut \
+	    --activity-from $$(printf '%.0f' $$(echo "$$start * 1000" | bc)) -timeout $$(printf '%.0f' $$(echo "$$end * 1000" | bc)) \
+	    > $(POWER_DIR)/$$window.log 2>&1; \
+	  test -s $(POWER_DIR)/$$window.saif || { tail -5 $(POWER_DIR)/$$window.log; exit 1; }; \
+	done
+
+targets-power: targets-activity
+	POWER_RUN_LOG=$(POWER_DIR)/workload.log POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
+	  POWER_SLICE_SPEF=$(SLICE_SPEF_TT) POWER_TOP_SPEF=$(TOP_SPEF_TT) \
+	  BUSY_SAIF=$(POWER_DIR)/busy.saif IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_OUT=$(POWER_DIR) \
+	  tclsh scripts/targets/idle_power.tcl
+
+# Bad inputs, each made at test time, that the scripts must fail. They take
+# the views above for timing and power, and the placed databases for the rest.
+# The clock tree case builds a tree on a copy of the placed slice.
+targets-test: targets-placed-views targets-activity
+	@mkdir -p $(TARGETS_DIR)/tree
+	STAGE_IN=$(SLICE_DIR)/detail_place.odb NETLIST_OUT=$(TARGETS_DIR)/tree/mre_slice.v \
+	  SPEF_OUT=$(TARGETS_DIR)/tree/mre_slice.spef MACROS="$(SLICE_MACROS)" FLOW_SDC=$(SLICE_FLOW_SDC) \
+	  $(TARGET_LAYOUT) -log $(TARGETS_DIR)/tree/tree.log tests/targets/clock_tree.tcl > /dev/null
+	$(VIEWS) POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
+	  POWER_SLICE_SPEF=$(SLICE_SPEF_TT) POWER_TOP_SPEF=$(TOP_SPEF_TT) sh tests/targets/run.sh
