@@ -21,7 +21,8 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top-synth ci floorplan-check floorplan-check-test
+.PHONY: top-synth ci floorplan-check floorplan-check-test pictures
+.PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
 all: slice
 
@@ -69,4 +70,11 @@ FORCE:
 include tools/flow.mk
 include tools/top.mk
 include tools/sim.mk
+include tools/targets.mk
 -include models/model.mk
+
+# README pictures, drawn at twice the size and scaled down so that cells show
+pictures: $(SLICE_DIR)/detail_place.odb build/mre_top/detail_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=build/mre_top/detail_place.def EXTRA_LEF=$(SLICE_DIR)/abstract.lef \
+	  PICTURE=build/mre_top/layout.png openroad -exit -no_splash scripts/layout_picture.tcl
+	convert build/mre_top/layout.png -resize 1400x -colors 64 doc/images/mre_top.png

@@ -1,0 +1,136 @@
+# Flat timing of the top with its four slices
+
+set script [file normalize [info script]]
+source [file join [file dirname $script] report.tcl]
+
+set out_dir [setting FLAT_OUT build/targets/flat]
+set sessions [setting FLAT_SESSIONS {func SS shift SS func FF shift FF}]
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set arrival_limit 30.0
+
+# Under tclsh the script runs itself in sta, once for each mode and corner:
+# setup at SS and hold at FF.
+if {[info commands link_design] eq ""} {
+  set runs {}
+  foreach {mode corner} $sessions {
+    lappend runs ${mode}_$corner [list FLAT_MODE $mode FLAT_CORNER $corner]
+  }
+  run_sessions $script $out_dir $runs
+  finish
+}
+
+# One session
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set delay [dict get {SS max FF min} $corner]
+set check [dict get {max setup min hold} $delay]
+set label ${mode}_$corner
+set note [expr {[info exists env(FLAT_NOTE)] && $env(FLAT_NOTE) ne "" ? " ($env(FLAT_NOTE))" : ""}]
+source [file join [file dirname $script] timing.tcl]
+session_results $out_dir
+
+proc spef_of {level} {
+  setting [string toupper $level]_SPEF_$::corner
+}
+
+check design_$label "the top linked with four slices" {
+  read_corner $corner
+  read_verilog [readable [setting SLICE_NETLIST]]
+  read_verilog [readable [setting TOP_NETLIST]]
+  link_design mre_top
+  set missing [lmap slice $slices {if {[get_cells -quiet $slice] ne ""} continue; set slice}]
+  if {[llength $missing]} {
+    error "no instance [join $missing ", "]"
+  }
+  list 1 "[setting TOP_NETLIST] with [setting SLICE_NETLIST] at [join $slices ", "]"
+}
+if {[get_cells -quiet u_slice0] eq ""} {
+  exit 1
+}
+
+proc read_all_parasitics {} {
+  read_parasitics [spef_of top]
+  foreach slice $::slices {
+    read_parasitics [spef_of slice] $slice
+  }
+}
+
+# Clocks are propagated once both levels have their tree; until then they
+# stay ideal, as in the flow's reports after placement.
+set tree_faults {}
+foreach net {clk u_slice0/clk} {
+  set fault [clock_tree_fault $net]
+  if {$fault ne ""} {
+    lappend tree_faults $fault
+  }
+}
+set clocks [expr {[llength $tree_faults] ? "ideal clocks" : "propagated clocks"}]
+
+check constraints_$label "the mode's SDC and both levels' parasitics" {
+  set sdc [readable [setting SDC_DIR constraints]/mre_top_$mode.sdc]
+  if {![llength $tree_faults]} {
+    set ::clock_tree_built 1
+    read_all_parasitics
+  }
+  read_sdc $sdc
+  if {![llength $tree_faults]} {
+    set_propagated_clock [all_clocks]
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+
+  # The SDC asks for clock arrivals, and the timer then keeps each net's
+  # reduced model, which its loads would not reach: read the parasitics again.
+  read_all_parasitics
+  set missing [unannotated_drivers]
+  if {[llength $missing]} {
+    error "[llength $missing] drivers without parasitics: [examples $missing]"
+  }
+  list 1 "[file tail $sdc], [spef_of top] and [spef_of slice], $clocks"
+}
+
+check slack_$label "no negative $check slack" {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out_dir/paths_$label.rpt
+  list [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps, %s%s" $check $worst $total $clocks $note]
+}
+
+set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
+check crossing_$label "no negative $check slack across the slice pins" {
+  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no path crosses the slice pins"
+  }
+  set worst [lindex $paths 0]
+  set slack [sta::time_sta_ui [$worst slack]]
+  set from [get_full_name [[[$worst path] start_path] pin]]
+  set to [get_full_name [[$worst path] pin]]
+  report_checks -through $boundary -path_delay $delay -group_path_count 20 -format full_clock_expanded \
+    > $out_dir/crossing_$label.rpt
+  list [expr {$slack >= 0}] [format "%.1f ps from %s to %s%s" $slack $from $to $note]
+}
+
+check clock_arrival_$label "slice and top registers' mean arrivals within $arrival_limit ps" {
+  if {[llength $tree_faults]} {
+    error [join $tree_faults "; "]
+  }
+  set arrivals [clock_arrivals [register_clock_pins]]
+  set slice_times {}
+  set top_times {}
+  dict for {pin time} $arrivals {
+    if {[regexp {^u_slice\d/} $pin]} {
+      lappend slice_times $time
+    } else {
+      lappend top_times $time
+    }
+  }
+  set slice_mean [mean $slice_times]
+  set top_mean [mean $top_times]
+  set difference [expr {$slice_mean - $top_mean}]
+  list [expr {abs($difference) <= $arrival_limit}] \
+    [format "%+.1f ps (slices %.1f ps over %d registers, top %.1f ps over %d)%s" \
+      $difference $slice_mean [llength $slice_times] $top_mean [llength $top_times] $note]
+}
+
+close $result_channel
+exit [expr {$failed > 0}]
