@@ -24,15 +24,16 @@ $(TOP_NETLIST): $(SYNTH_DIR)/mre_top.digest
 	  || { tail -20 $(SYNTH_DIR)/mre_top.log; exit 1; }
 	@grep -E '^(Note|Warning): \[(FLOW-040|OUT-012|SEQ-011)\]' $(SYNTH_DIR)/mre_top.log || true
 
-# Slice layout, one laypnr run a stage. $(call slice_stage,STAGE,INPUT,INPUT_DIGEST)
+# Slice layout, one laypnr run a stage. $(call slice_stage,STAGE,INPUT,INPUT_DIGEST[,SETTINGS])
+# SETTINGS are environment assignments for laypnr's own options, which count in the digest.
 define slice_stage
 $(SLICE_DIR)/$(1).digest: $(2) FORCE
-	$$(call digest,$(3) flow/slice/$(1).tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS))
+	$$(call digest,$(3) flow/slice/$(1).tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(4))
 
 $(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/$(1).digest
 	@mkdir -p $(SLICE_DIR)/logs
 	STAGE_IN=$(2) STAGE_OUT=$$@ NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_FLOW_SDC) \
-	  MACROS="$(SLICE_MACROS)" REPORTS=$(SLICE_DIR)/reports \
+	  MACROS="$(SLICE_MACROS)" REPORTS=$(SLICE_DIR)/reports $(4) \
 	  $(LAYOUT) -log $(SLICE_DIR)/logs/$(1).log flow/slice/$(1).tcl
 endef
 
@@ -42,6 +43,67 @@ $(eval $(call slice_stage,scan_swap,$(SLICE_DIR)/power_grid.odb,$(SLICE_DIR)/pow
 $(eval $(call slice_stage,global_place,$(SLICE_DIR)/scan_swap.odb,$(SLICE_DIR)/scan_swap.digest))
 $(eval $(call slice_stage,scan_stitch,$(SLICE_DIR)/global_place.odb,$(SLICE_DIR)/global_place.digest))
 $(eval $(call slice_stage,detail_place,$(SLICE_DIR)/scan_stitch.odb,$(SLICE_DIR)/scan_stitch.digest))
+
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-route: $(SLICE_DIR)/route.odb
+slice-finish: $(SLICE_DIR)/final.odb
+slice-gds: $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/layout.png
+slice-views: $(SLICE_DIR)/views/mre_slice.lef
+
+# The tree builder spends skew on timing unless -max_skew bounds it. 30 ps keeps the
+# port registers well inside sign-off's 62.5 ps of the mean arrival at every corner.
+SLICE_CTS_ARGS := -max_skew 30
+$(eval $(call slice_stage,cts,$(SLICE_DIR)/detail_place.odb,$(SLICE_DIR)/detail_place.digest,CTS_ARGS="$(SLICE_CTS_ARGS)"))
+$(eval $(call slice_stage,route,$(SLICE_DIR)/cts.odb,$(SLICE_DIR)/cts.digest))
+
+# Fill, checks and the final database, DEF, netlist and SPEF
+$(SLICE_DIR)/final.digest: $(SLICE_DIR)/route.odb FORCE
+	$(call digest,$(SLICE_DIR)/route.digest flow/slice/finish.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS))
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.digest
+	@mkdir -p $(SLICE_DIR)/logs
+	STAGE_IN=$(SLICE_DIR)/route.odb STAGE_OUT=$@ FLOW_SDC=$(SLICE_FLOW_SDC) \
+	  MACROS="$(SLICE_MACROS)" REPORTS=$(SLICE_DIR)/reports \
+	  $(LAYOUT) -log $(SLICE_DIR)/logs/finish.log flow/slice/finish.tcl
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+
+# GDS with the kit's cell layouts merged by KLayout, and a picture. The macros have
+# no layout in the kit and stay empty cells.
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+$(SLICE_DIR)/gds.digest: $(SLICE_DIR)/final.odb FORCE
+	$(call digest,$(SLICE_DIR)/final.digest flow/slice/gds.py,$(KLAYOUT_VERSION) $(SLICE_MACROS))
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.digest
+	klayout -zz -rd design=mre_slice -rd def_file=$(SLICE_DIR)/final.def -rd macros="$(SLICE_MACROS)" \
+	  -rd gds_file=$@ -r flow/slice/gds.py > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(SLICE_DIR)/logs/gds.log || true
+
+$(SLICE_DIR)/reports/layout.png: $(SLICE_DIR)/final.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_DIR)/final.def PICTURE=$@ \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+
+# Views for the top from the routed slice: abstract LEF, Liberty of each corner in a
+# session of its own, netlist, SPEF and the modes' SDC
+VIEWS_DIR := $(SLICE_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS_DIR)/views.digest: $(SLICE_DIR)/final.odb FORCE
+	$(call digest,$(SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER) constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc,$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
+
+$(VIEWS_DIR)/mre_slice.lef: $(VIEWS_DIR)/views.digest
+	@rm -f $(VIEWS_DIR)/mre_slice*
+	$(foreach corner,$(VIEW_CORNERS),\
+	  STAGE_IN=$(SLICE_DIR)/final.odb SPEF=$(SLICE_DIR)/final.spef CORNER=$(corner) FLOW_SDC=$(SLICE_FLOW_SDC) \
+	  VIEW_SDC=$(VIEWS_DIR)/view.sdc VIEW_OUT=$(VIEWS_DIR)/mre_slice_$(corner).lib \
+	  REPORTS=$(SLICE_DIR)/reports $(if $(filter SS,$(corner)),LEF_OUT=$@) MACROS="$(SLICE_MACROS)" \
+	  $(LAYOUT) -log $(SLICE_DIR)/logs/views_$(corner).log flow/slice/abstract.tcl &&) true
+	cp $(SLICE_DIR)/final.v $(VIEWS_DIR)/mre_slice.v
+	cp $(SLICE_DIR)/final.spef $(VIEWS_DIR)/mre_slice.spef
+	cp constraints/mre_slice_func.sdc $(VIEWS_DIR)/mre_slice_func.sdc
+	cp constraints/mre_slice_shift.sdc $(VIEWS_DIR)/mre_slice_shift.sdc
+	@test -s $@
 
 # Equivalence with the RTL. eqcheck refuses a path through a link and inputs in its
 # working folder, so it runs in the build folder's real path with the inputs below.
