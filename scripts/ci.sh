@@ -36,13 +36,14 @@ signoff_step() {
 step design-files python3 scripts/design_files.py --check
 step documents python3 scripts/check_documents.py
 signoff_step slice-function signoff/mre_slice.toml --only lock,design,bench
-signoff_step top-function signoff/mre_top.toml --only lock,design,bench,mutants
+signoff_step top-function signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 step slice-place make slice-global-place
 step slice-equivalence make slice-equivalence
 step floorplan-check make floorplan-check
 step floorplan-check-bad-inputs make floorplan-check-test
 signoff_step slice-early signoff/mre_slice.toml --early build/mre_slice/global_place.def
 step top-synthesis make top-synth
+step slice-abstract make slice-abstract
 signoff_step top-early signoff/mre_top.toml --early build/synth/mre_top.v
 
 echo
