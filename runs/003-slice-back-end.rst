@@ -105,7 +105,7 @@ These checks failed, and none of them is fixed by this run:
   trial of the grid stage, but the bars need a grid without the stacked M3
   straps.
 - ``gatesim``, ``power`` and ``ir``: the workload fails on the routed netlist
-  (copy rate 2.9%). The synthesized netlist passes, and eqcheck proves the
+  (copy rate 2.9%). The synthesized netlist passes, and the equivalence checker proves the
   routed one equal to the RTL with ``scan_en`` at 0. In the earlier build the
   netlist already failed in the same way right after the scan chains were
   stitched (copy rate 0%), also with ``scan_en`` forced to 0 in the simulated
