@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at SS for
+setup and at FF for hold, in the functional mode, from the flow's own timer
+up to placement (ideal clocks) and from the sign-off command after routing.
+Overflow counts the global router's gcell edges over their real capacity.
+The record of each run is the file of its number.
+
+===== ========================== ============== ========== ======== ======== ========== ======= ===============
+Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Overflow   DRC     Area
+===== ========================== ============== ========== ======== ======== ========== ======= ===============
+001   slice, synthesis x 3       39ddcb5        -78        -        -        -          -       6,187 um2 cells
+002   slice, detailed placement  61c5a24        +91.7      0        +19.6    -          -       87.2 x 159.8 um
+002   top, detailed placement    61c5a24        +31.6      0        +19.1    -          -       492.7 x 164.2 um
+003   slice, routed, sign-off    5a0ce84        +80.2      0        +9.0     0          26      87.2 x 159.8 um
+===== ========================== ============== ========== ======== ======== ========== ======= ===============
+
+Run 001's slack is the synthesis estimate at 24 entries before any repair.
+Run 003's DRC count is the sign-off deck's markers in rules that stock blocks
+do not break (24 of ``M4.W.2`` and 2 of ``V0.M1.AUX.3``), over 36 of the
+die's 144 windows.
