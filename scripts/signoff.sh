@@ -1,0 +1,38 @@
+#!/bin/bash
+# make signoff: the sign-off command on each level, then the project's own checks.
+# Every step runs; the exit code is 1 if any failed.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/signoff_run
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name: $*"
+  if (set -o pipefail; "$@" 2>&1 | tee "build/signoff_run/$name.log"); then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# The slice first, because the top's levels check reads its report.
+step slice signoff run signoff/mre_slice.toml -j 4
+step top signoff run signoff/mre_top.toml -j 4
+
+step scan-shift-slice make scan-shift-slice
+step scan-shift-top make scan-shift-top
+step xcheck make xcheck
+step floorplan-check make floorplan-check
+step targets make -k targets
+
+echo
+echo "signoff: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
