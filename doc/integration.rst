@@ -87,23 +87,23 @@ Ports                                          Functional (1.25 ns)      Shift (
 Placement
 ---------
 
-The block is a rectangle of about 453 x 147 um, an estimate until the first
-floorplan of the top. Descriptor and credit ports, ``clk``, ``rst_n``,
+The block is a rectangle of 496.6 x 164.2 um, from the floorplan of the top
+built on the routed slice's views. Descriptor and credit ports, ``clk``, ``rst_n``,
 ``scan_en`` and the scan chains are on the south edge, and ``copy_`` and
 ``up_`` on the north edge. The bits of slice ``k`` lie over that slice, and
 ``credit_up`` and ``up_`` at the south and north ends of the central column.
 The block uses every metal layer up to M9, signals up to M7 and power on M8
 and M9, so the chip routes no wire across it.
 
-==================== =========== ============== =============
-Partition            Orientation x range (um)   Size (um)
-==================== =========== ============== =============
-``u_slice0``         R0          0 to 82        82 x 147
-``u_slice1``         R0          92 to 174      82 x 147
-top column                       184 to 269     85 x 147
-``u_slice2``         MY          279 to 361     82 x 147
-``u_slice3``         MY          371 to 453     82 x 147
-==================== =========== ============== =============
+==================== =========== ================= ===============
+Partition            Orientation x range (um)      Size (um)
+==================== =========== ================= ===============
+``u_slice0``         R0          0 to 87.5         87.5 x 159.8
+``u_slice1``         R0          97.6 to 185.1     87.5 x 159.8
+top column                       195.2 to 301.6    106.5 x 164.2
+``u_slice2``         MY          311.7 to 399.1    87.5 x 159.8
+``u_slice3``         MY          409.2 to 496.6    87.5 x 159.8
+==================== =========== ================= ===============
 
 The four slices are instances of one hardened ``mre_slice``. The two on the
 east are mirrored about the y axis, so that every slice's ports toward the top

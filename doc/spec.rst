@@ -47,21 +47,21 @@ Levels and units
      - ``u_slice0`` to ``u_slice3``
      - ingress and descriptor queue, group table, replication entries and
        pick, 64 credit counters, channels to the top
-     - 22,000
+     - 22,000 (22,017 measured)
      - 2 ``fakeram_256x128``, 1 ``fakeregfile_128x64``
    * - ``mre_top``
      - one
      - token switch, four barrier banks, up-tree output, configuration
        decoder
-     - 13,000 of its own
+     - 13,000 of its own (about 23,500 measured)
      - 4 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 
 The slice is hardened once and placed four times, which gives
 4 x 22,000 + 13,000 = 101,000 placed cells and 20 macros. Its size is set by
-the number of replication entries, ``ACTIVE_ENTRIES`` in ``mre_pkg``. It is 16
-now and may lie between 8 and 24. After the first synthesis we set it to the
-value whose cell count lies nearest 22,000, and the top instantiates the slice
-with no parameter override.
+the number of replication entries, ``ACTIVE_ENTRIES`` in ``mre_pkg``. It was
+planned at 16 and may lie between 8 and 24. After the first synthesis we set
+it to 24, whose cell count lies nearest 22,000, and the top instantiates the
+slice with no parameter override.
 
 SRAMs are used only through their wrappers (``mre_sram_256x128``,
 ``mre_sram_256x64``, ``mre_rf_128x64``) and clock gates through
@@ -483,6 +483,8 @@ routes the outer slices' side ports over the inner slices on M6 and M7, about
 Die
 ~~~
 
+The first estimate was the following.
+
 ==================== =========== ============== =============
 Partition            Orientation x range (um)   Size (um)
 ==================== =========== ============== =============
@@ -493,8 +495,27 @@ top column                       184 to 269     85 x 147
 ``u_slice3``         MY          371 to 453     82 x 147
 ==================== =========== ============== =============
 
-The die is 4 x 82 + 85 + 4 x 10 = 453 um by 147 um, a ratio of 3.1 to 1. These
-sizes are estimates, replaced by those of the first synthesis. Descriptor and
+The die is 4 x 82 + 85 + 4 x 10 = 453 um by 147 um, a ratio of 3.1 to 1.
+
+The first synthesis replaced these estimates. At 24 replication entries the
+slice has 22,017 cells, and the top has about 23,500 of its own, mostly the
+two 256-bit owed vectors of each bank and the configuration FIFOs. At the
+plan's height of 147 um the slice was 94.7 um wide and the die 3.52 to 1, so
+the slices now stand 160 um high (576 rows), which brings the die to 3 to 1.
+The measured layout is the following.
+
+==================== =========== ================= ===============
+Partition            Orientation x range (um)      Size (um)
+==================== =========== ================= ===============
+``u_slice0``         R0          0 to 87.5         87.5 x 159.8
+``u_slice1``         R0          97.6 to 185.1     87.5 x 159.8
+top column                       195.2 to 301.6    106.5 x 164.2
+``u_slice2``         MY          311.7 to 399.1    87.5 x 159.8
+``u_slice3``         MY          409.2 to 496.6    87.5 x 159.8
+==================== =========== ================= ===============
+
+The die is 496.6 x 164.2 um, a ratio of 3.03 to 1, with channels of 10.0 to
+10.4 um. The column is 106.5 um wide at 47% utilisation. Descriptor and
 credit pins are on the south edge and ``copy_`` and ``up_`` on the north.
 The bits of each slice lie over that slice.
 

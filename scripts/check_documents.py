@@ -7,7 +7,7 @@ import docutils.core
 import docutils.utils
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-files = sorted(ROOT.glob("doc/*.rst")) + sorted(ROOT.glob("runs/*.rst")) + sorted(ROOT.glob("tools/*.rst"))
+files = [ROOT / "README.rst"] + sorted(ROOT.glob("doc/*.rst")) + sorted(ROOT.glob("runs/*.rst")) + sorted(ROOT.glob("tools/*.rst"))
 if not files:
     sys.exit("no documents found")
 bad = 0
