@@ -21,12 +21,14 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top-synth ci floorplan-check floorplan-check-test pictures
+.PHONY: top top-synth ci floorplan-check floorplan-check-test pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
-all: slice
+all: slice top
 
-slice: slice-place
+slice: slice-gds slice-views
+
+top: top-gds top-views
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
@@ -44,6 +46,12 @@ top-synth: $(TOP_NETLIST)
 # checks
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS, then the sign-off command on the slice and the top, one
+# whole run at a time, then the project's own checks on the final layouts.
+# Outside CI; it takes a few hours.
+signoff: all
+	bash scripts/signoff.sh
 
 floorplan-check: $(SLICE_DIR)/detail_place.odb
 	FLOORPLAN_DEF=$(SLICE_DIR)/detail_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
