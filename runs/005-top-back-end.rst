@@ -1,0 +1,116 @@
+Run 005: clock tree, routing and sign-off of the top
+====================================================
+
+This run took the placed top through the clock tree, repair at SS and FF,
+routing on M1 to M7, fill, the GDS with the four routed slices merged in, and
+the hand-off views. The top reads the routed slice of run 003 through its
+views (``build/mre_slice/views``) and the slice's measured insertion. Every
+stage is a make target (``top-cts``, ``top-route``, ``top-finish``,
+``top-gds``, ``top-views``), and the whole back end takes about two minutes on
+four threads.
+
+Clock tree
+----------
+
+The slice views carry the slice's own tree as ``max_clock_tree_path``, and the
+tree builder balances each slice's ``clk`` pin with that delay behind it. It
+balances at the fast corner, so at SS the slices came out about 10 ps ahead of
+the top's registers. The clock stage therefore measures each slice at SS and
+puts a buffer in front of any slice pin that is more than 5 ps early, sized to
+bring it nearest the top's mean (``u_slice2`` and ``u_slice3`` got a
+``BUFx12f``). The figures are the flow's, on placement wires, with the
+slices' insertion of 233.8, 175.7 and 143.0 ps added to their pin arrival.
+
+============================= ========== ========== ==========
+Mean arrival (ps)             SS         TT         FF
+============================= ========== ========== ==========
+top registers                 419.4      308.6      246.9
+slice registers               419.5      311.9      252.1
+difference (limit 30)         +0.1       +3.2       +5.2
+top registers, min to max     414 to 427 304 to 316 241 to 254
+============================= ========== ========== ==========
+
+Sign-off reads a register skew of 24.4 ps, port registers within 12.2 ps of
+the mean and 31.5 ps of clock-pin slew at TT (limit 60).
+
+Reset to the outer slices
+-------------------------
+
+After the first tree the reset failed setup into ``u_slice0`` by 46 ps at SS.
+Its port stands in the column at x = 280 um and the slice pin at x = 43 um,
+and the slice itself leaves only about 100 ps of the cycle for that wire. We
+route the reset's buffered ways to the slices on M6 and M7
+(``tools/top_layout.tcl``), and the SS trim above gives back the time that the
+slices were early.
+
+================================== ============ ============ ============
+``rst_n`` to ``u_slice0``, SS      first tree   M6 and M7    with trim
+================================== ============ ============ ============
+slack after the tree (ps)          -46.2        -9.8         +1.0
+================================== ============ ============ ============
+
+Hold at the slice inputs
+------------------------
+
+The slices' descriptor and credit inputs have no delay outside at hold and the
+slices' registers share the top's mean, so each needs 20 to 40 ps more at FF.
+Repair met that with a second buffer behind every port buffer, 403 cells in
+the 2.16 um margin rows under the south edge, crowded below pins every 96 nm.
+The port buffer in front of each slice input now becomes the smallest hold
+cell (``HB1xp67`` to ``HB4xp67``, which the flow's library list had barred)
+that meets hold with the setup margin kept. 548 buffers changed, and 30 extra
+hold cells remain in those rows.
+
+Routing
+-------
+
+Global routing ends with no edge over its real capacity. The reserve is 0.25
+on M2 to M5 and 0.10 on M6 and M7, which alone cross the slices::
+
+    M2   541549   123148   22.74%   2 / 0 / 21
+    M6  1778275   253537   14.26%   0 / 0 /  0
+    [INFO GRT-9011] Tightest area (141.4, 160.7) (143.6, 163.0) um: 95% of what detailed routing can fill
+
+The first detailed route left 1,761 markers. Most were at pins that the router
+reached with a via from the layer above, where the via's landing reaches into
+the block's own metal: 1,250 at the register files' M4 pins, whose supply
+stripes stand 24 nm inside the pin, and about 200 at the slices' M5 pins and
+the die's ports. Another 310 were the grid's M3 and M5 straps, which run 9 nm
+past the die to the outer edge of its border rails.
+
+================================================ ===============
+Change (each on top of the one before)           Router markers
+================================================ ===============
+first route                                      1,761
+M5 blockage over the SRAM pins, straps cut       279
+hold cells as port buffers                       161
+M4 and M5 supply taken from the margins          10
+blockage also over the SRAM clock pins           0
+================================================ ===============
+
+The ports and slice pins lie every 96 nm on M5, and the grid's M5 straps in
+the margin rows stop 100 nm short of them, so the pins beside each strap could
+only be reached from M6. Under the slices those straps and their vias go from
+the margins, and beside the column's own ports they stop two rows short of
+the die's edge; the rails and M3 straps still feed those rows. The blockages
+only steer the router and are removed after it. The route and the check after
+fill both end with no marker, and sign-off's routing check passes.
+
+Sign-off
+--------
+
+Timing passes in both modes at every corner, with setup TNS of zero. The
+SRAMs have typical-only views, so paths through them are estimates, and the
+slices are timed by their views, not flat.
+
+==================== ========== ========== ========== ==========
+Mode                 setup SS   hold SS    hold TT    hold FF
+==================== ========== ========== ========== ==========
+func                 +62.7 ps   +26.4 ps   +15.3 ps   +8.8 ps
+shift                +4,314 ps  +26.4 ps   +15.3 ps   +8.8 ps
+==================== ========== ========== ========== ==========
+
+
+A whole run of the top was still going when this record was written, so its
+verdict is not given here. The layout group alone passed placement, macros,
+grid and routing, and failed power and IR on the gate simulation of run 004.
