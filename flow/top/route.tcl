@@ -43,7 +43,8 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 # M8 and M9 carry the supply mesh alone. M1 carries the rails and the cells'
-# pins, so global routes keep off it and the router uses it only to reach pins.
+# pins, so routes keep off it: a router wire on M1 widens a pin over the cell's
+# own V0, which the kit's DRC deck rejects.
 # Over the slices only M6 and M7 are free, and they take the outer slices'
 # side ports across the inner ones, so they keep a smaller reserve.
 set_routing_layers -signal M1-M7 -clock M4-M7
@@ -198,7 +199,7 @@ if {[worst_slack -max] < -12.5 || [worst_slack -min] < 0} {
   stop_on_faults "global route" [list "timing is not met closely enough to route: $summary"]
 }
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -verbose 1
 
 # The blockages only steered the router, and a supply strap crosses some.
 foreach obstruction [$block getObstructions] {
