@@ -99,18 +99,53 @@ fill both end with no marker, and sign-off's routing check passes.
 Sign-off
 --------
 
-Timing passes in both modes at every corner, with setup TNS of zero. The
-SRAMs have typical-only views, so paths through them are estimates, and the
-slices are timed by their views, not flat.
+The whole run ended in SIGNOFF FAIL with 24 checks passed, among them
+equivalence, rtl, lvs, routing, placement, grid, macros, crossings and all
+of timing. Timing passes in both modes at every corner, with setup TNS of
+zero. The worst setup path is still the reset into ``u_slice0``, and the
+worst hold path a scan input of the top's own chains. The SRAMs have
+typical-only views, so paths through them are estimates, and the slices are
+timed by their views, not flat.
 
 ==================== ========== ========== ========== ==========
 Mode                 setup SS   hold SS    hold TT    hold FF
 ==================== ========== ========== ========== ==========
-func                 +62.7 ps   +26.4 ps   +15.3 ps   +8.8 ps
-shift                +4,314 ps  +26.4 ps   +15.3 ps   +8.8 ps
+func                 +61.2 ps   +24.8 ps   +13.1 ps   +5.7 ps
+shift                +4,311 ps  +24.8 ps   +13.1 ps   +5.7 ps
 ==================== ========== ========== ========== ==========
 
+Sign-off's clock figures are 385 ps of latency at SS (from the port's
+``BUFx4``), 15.4 ps of register skew, port registers within 8.1 ps of the
+mean and 28.0 ps of clock-pin slew at TT. The top holds 34,706 placed cells
+of its own (23,891 synthesised) and 450 mm of signal wire, 131 mm of it on
+M6.
 
-A whole run of the top was still going when this record was written, so its
-verdict is not given here. The layout group alone passed placement, macros,
-grid and routing, and failed power and IR on the gate simulation of run 004.
+These checks failed or stay open:
+
+- ``drc``: ``M4.W.2`` (123, M4 wider than 480 nm along y) under the grid's
+  M3 to M5 via stacks, in the slices and in the column, as in run 003.
+  ``M4.W.3`` (1,030, M4 96 nm tall, an even multiple of its width), all inside
+  the slices, at the M4 landings of the slice grid's ``VIA45_1_2_58_58`` over
+  the group banks' supply pins. The slice's own run checks 36 of its 144
+  windows and has not met them. ``V0.M1.AUX.3`` (1) where a router wire on
+  M1 widened a cell pin in a channel; detailed routing now starts at M2, as
+  in the slice.
+- ``levels``: the slice's latest layout run says FAIL.
+- ``gatesim``, ``power`` and ``ir``: the routed top stops in the command's
+  simulation of every run, as in run 004, while the synthesised netlist
+  passes. Our four-state simulation of the same routed netlist, with the
+  slices as RTL and the kit's cell models, runs the workload to BENCH PASS
+  at copy and token rates of 100%.
+- ``record``: no row yet.
+
+After the whole run only the bottom routing layer changed, from M1 to M2.
+That route ends with no marker, and its drc and routing checks were run
+again: routing passes, and ``V0.M1.AUX.3`` is gone, which leaves the two M4
+rules of the grids::
+
+    FAIL  drc          3 of 5 items passed, 2328 s
+            fail rule/M4.W.2: 123 of 'Max. vertical width of M4 : 480nm' ...
+            fail rule/M4.W.3: 1030 of 'M4 vertical width may not be an even integer multiple ...
+
+Its timing was not run again. The flow's own timer gives +63.2 ps of setup
+at SS and +7.7 ps of hold at FF on it, against +62.9 and +7.7 before.

@@ -15,7 +15,7 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 002   top, detailed placement    61c5a24        +31.6      0        +19.1    -          -       492.7 x 164.2 um
 003   slice, routed, sign-off    5a0ce84        +80.2      0        +9.0     0          26      87.2 x 159.8 um
 004   slice, gate simulation     5a0ce84        -          -        -        -          -       -
-005   top, routed, timing group  de7434a        +62.7      0        +8.8     0          -       496.6 x 164.2 um
+005   top, routed, sign-off      de7434a        +61.2      0        +5.7     0          1,153   496.6 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
