@@ -243,7 +243,7 @@ Op   Name             Action
 4    ``RECORD_READ``  the arrival record of barrier ``address``
 5    ``CHILD_WRITE``  the child bitmap of barrier ``address`` takes staging words 1 and 0
 6    ``CHILD_READ``   word ``word[0]`` of the child bitmap of barrier ``address``
-7    ``ERROR_READ``   the error counter of bank ``address[1:0]`` (16 bits, saturating)
+7    ``ERROR_READ``   the error counter of bank ``address[1:0]`` in ``data[15:0]`` and the dropped-read counter in ``data[31:16]``
 8-15 reserved         dropped without a response
 ==== ================ =============================================================
 
@@ -251,6 +251,14 @@ Each slice has its own staging entry of four words, so packets from different
 slices cannot mix their entries. A read is answered on ``up_`` with
 ``up_data = {port, packet}``, where the packet is the request with its data
 field replaced by the value read. Writes have no response.
+
+Responses wait at the top in ``RESPONSE_SLOTS`` (4) response slots, which
+``up_`` empties as its credit allows. A read whose result finds every slot
+taken is dropped without a response, and the dropped-read counter counts it.
+Both counters are 16 bits wide, saturate, and are cleared by reset. Packets are
+therefore carried out whether or not ``up_`` has credit, and the ``cfg_``
+channels never wait for ``credit_up``. Software that keeps at most four reads
+outstanding from one switch never loses a response.
 
 Packets that arrive through one slice are carried out in their order of
 arrival, and a read returns the value after every earlier write from that

@@ -4,7 +4,9 @@
 // per slice and written to all four slices' tables at one edge. Record and
 // child map accesses are handed to the bank as operations, so they stay in
 // order with tokens, and read data goes out on up_ as the request with its
-// data field replaced.
+// data field replaced. Responses wait in a few slots of their own, and a read
+// that finds them full is dropped and counted, so the decoder never waits on
+// credit_up.
 module mre_config_decoder
   import mre_pkg::*;
 (
@@ -83,6 +85,13 @@ module mre_config_decoder
   logic group_read_issue;
   logic bank_issue;
 
+  logic response_empty;
+  logic response_full;
+  logic response_push;
+  logic response_drop;
+  logic [DESC_WIDTH-1:0] response_head;
+  logic [15:0] dropped_reads;
+
   // coarse gate
   assign decoder_enable = !rst_n
                           || (|cfg_valid)
@@ -94,7 +103,8 @@ module mre_config_decoder
                           || (|tbl_credit_q)
                           || (|tbl_rvalid)
                           || table_rvalid_q
-                          || (|bank_op_valid);
+                          || (|bank_op_valid)
+                          || !response_empty;
 
   mre_clock_gate u_gate (
     .clk_in(clk),
@@ -218,9 +228,7 @@ module mre_config_decoder
         end
 
         RESPOND: begin
-          if (response_taken) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
 
         default: begin
@@ -236,7 +244,7 @@ module mre_config_decoder
       packet <= head[chosen];
       source <= chosen;
     end else if (state == EXECUTE && op == OP_ERROR_READ) begin
-      packet[31:0] <= {16'd0, error_count[target_bank]};
+      packet[31:0] <= {dropped_reads, error_count[target_bank]};
     end else if (state == WAIT_TABLE && table_rvalid_q) begin
       packet[31:0] <= table_word_q;
     end else if (state == WAIT_BANK && bank_done[target_bank] && (op == OP_RECORD_READ || op == OP_CHILD_READ)) begin
@@ -348,9 +356,35 @@ module mre_config_decoder
     end
   end
 
-  // response
-  assign response_request = state == RESPOND;
-  assign response_payload = {packet[DESC_PORT_LSB +: 6], packet};
+  // response slots
+  assign response_push = state == RESPOND && !response_full;
+  assign response_drop = state == RESPOND && response_full;
+
+  mre_fifo #(
+    .WIDTH(DESC_WIDTH),
+    .DEPTH(RESPONSE_SLOTS)
+  ) u_responses (
+    .clk(decoder_clk),
+    .rst_n(rst_n),
+    .push(response_push),
+    .push_data(packet),
+    .pop(response_taken),
+    .head(response_head),
+    .empty(response_empty),
+    .full(response_full)
+  );
+
+  assign response_request = !response_empty;
+  assign response_payload = {response_head[DESC_PORT_LSB +: 6], response_head};
+
+  // dropped reads, saturating
+  always_ff @(posedge decoder_clk) begin
+    if (!rst_n) begin
+      dropped_reads <= '0;
+    end else if (response_drop && dropped_reads != 16'hffff) begin
+      dropped_reads <= dropped_reads + 16'd1;
+    end
+  end
 
   // checks
   for (genvar k = 0; k < SLICES; k++) begin : g_check

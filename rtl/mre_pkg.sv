@@ -7,6 +7,7 @@ package mre_pkg;
   localparam int CHANNEL_DEPTH = 4;
   // the token channel's credit loop is seven cycles long, so it needs eight words
   localparam int TOKEN_CHANNEL_DEPTH = 8;
+  localparam int RESPONSE_SLOTS = 4;
 
   localparam int PORTS = 64;
   localparam int SLICES = 4;
