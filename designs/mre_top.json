@@ -73,7 +73,10 @@
       "+test=owed",
       "+test=queue",
       "+test=barrier",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=simultaneous",
+      "+test=release_race",
+      "+test=readback"
     ]
   },
   "flow": {

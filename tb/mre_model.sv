@@ -6,6 +6,9 @@ package mre_model_pkg;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Cycles that the response slots get to empty once up_ has credit again.
+  localparam int READ_DRAIN_CYCLES = 64;
+
   int unsigned failures;
 
   function automatic void bench_error(string message);
@@ -113,6 +116,8 @@ package mre_model_pkg;
     int bank;
     int low;
     int high;
+    bit may_drop;
+    longint overtaken;
     group_version fences[$];
   endclass
 
@@ -150,6 +155,11 @@ package mre_model_pkg;
     read_request reads[$];
     int next_id;
 
+    // reads dropped for want of a response slot, as the model has found them
+    int dropped_reads;
+    int last_dropped_count;
+    longint up_free_since;
+
     // statistics
     int headers_accepted;
     int tokens_to_engine;
@@ -162,6 +172,9 @@ package mre_model_pkg;
       prune_enabled = 1'b0;
       up_blocked = 1'b0;
       next_id = 0;
+      dropped_reads = 0;
+      last_dropped_count = -1;
+      up_free_since = 0;
       for (int i = 0; i < BARRIERS; i++) begin
         record_known[i] = '0;
         record_changes[i] = 0;
@@ -457,6 +470,7 @@ package mre_model_pkg;
     // configuration packets
     function read_request new_read(int slice, bit [63:0] packet, longint edge_number);
       read_request request = new();
+      request.overtaken = NEVER;
       request.slice = slice;
       request.accepted = edge_number;
       request.port = packet[61:56];
@@ -465,6 +479,61 @@ package mre_model_pkg;
       request.mask = '1;
       request.barrier = -1;
       return request;
+    endfunction
+
+    // A read is dropped only while four responses wait in the slots, and they wait only while the bench
+    // withholds credit_up. The bench calls this every cycle it does, and a read marked here is dropped
+    // if it never comes, which the dropped-read counter must then show.
+    function void reads_at_risk();
+      if (reads.size() > RESPONSE_SLOTS) foreach (reads[i]) reads[i].may_drop = 1'b1;
+    endfunction
+
+    function int unsure_reads(read_request except = null);
+      int count = 0;
+      foreach (reads[i]) if (reads[i].may_drop && reads[i] != except) count++;
+      return count;
+    endfunction
+
+    // A slice carries its packets out in order, so a read is known to be done once a later read of its
+    // slice has been answered and the slots have had time to empty.
+    function bit read_closable(read_request request, longint now);
+      if (!request.may_drop || request.overtaken == NEVER) return 1'b0;
+      return now >= request.overtaken + READ_DRAIN_CYCLES && now >= up_free_since + READ_DRAIN_CYCLES;
+    endfunction
+
+    function bit reads_quiet(longint now);
+      foreach (reads[i]) if (!read_closable(reads[i], now)) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Slices whose unsure reads need a later read to settle them, once nothing else is due.
+    function bit [3:0] reads_unsettled();
+      bit [3:0] slices = '0;
+      if (tokens.size() != 0) return '0;
+      foreach (reads[i]) begin
+        if (!reads[i].may_drop) return '0;
+        if (reads[i].overtaken == NEVER) slices[reads[i].slice] = 1'b1;
+      end
+      for (int k = 0; k < SLICES; k++)
+        foreach (jobs[k][i]) if (jobs[k][i].is_release || !job_may_be_done(jobs[k][i])) return '0;
+      return slices;
+    endfunction
+
+    function bit read_pending(bit [63:0] packet);
+      foreach (reads[i]) if (reads[i].packet == packet) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // With 'every' set, the test knows that every unsure read still waiting was dropped.
+    function int close_reads(longint now, bit every = 1'b0);
+      int closed = 0;
+      for (int i = reads.size() - 1; i >= 0; i--) begin
+        if (!(every ? reads[i].may_drop : read_closable(reads[i], now))) continue;
+        reads.delete(i);
+        closed++;
+      end
+      dropped_reads += closed;
+      return closed;
     endfunction
 
     function void accept_config(int slice, bit [63:0] packet, longint edge_number);
@@ -643,6 +712,8 @@ package mre_model_pkg;
         foreach (reads[i]) begin
           if (reads[i].port == data[69:64] && reads[i].packet[63:32] == data[63:32]) begin
             check_response(reads[i], data[31:0], edge_number);
+            for (int j = 0; j < i; j++)
+              if (reads[j].slice == reads[i].slice && reads[j].overtaken == NEVER) reads[j].overtaken = edge_number;
             reads.delete(i);
             responses_matched++;
             return;
@@ -685,11 +756,18 @@ package mre_model_pkg;
                                   value, request.data));
         end
         OP_ERROR_READ: begin
-          if (value[31:16] != 0 || int'(value) < request.low || int'(value) > request.high)
+          int dropped_low = (dropped_reads > 16'hffff) ? 16'hffff : dropped_reads;
+          int dropped_high = dropped_reads + unsure_reads(request);
+          if (dropped_high > 16'hffff) dropped_high = 16'hffff;
+          last_dropped_count = int'(value[31:16]);
+          if (int'(value[31:16]) < dropped_low || int'(value[31:16]) > dropped_high)
+            bench_error($sformatf("dropped-read counter: got %0d, expected %0d to %0d", value[31:16], dropped_low,
+                                  dropped_high));
+          if (int'(value[15:0]) < request.low || int'(value[15:0]) > request.high)
             bench_error($sformatf("error counter of bank %0d: got %0d, expected %0d to %0d", request.bank,
-                                  value, request.low, request.high));
+                                  value[15:0], request.low, request.high));
           else begin
-            errors[request.bank] += int'(value) - request.low;
+            errors[request.bank] += int'(value[15:0]) - request.low;
             error_slack[request.bank] = 0;
           end
         end
@@ -706,6 +784,7 @@ package mre_model_pkg;
       end
       tokens.delete();
       reads.delete();
+      dropped_reads = 0;
       for (int i = 0; i < BARRIERS; i++) begin
         records[i][6:0] = '0;
         records[i][31:30] = STATE_COUNT;
@@ -728,8 +807,8 @@ package mre_model_pkg;
     endfunction
 
     // progress
-    function bit quiet();
-      if (tokens.size() != 0 || reads.size() != 0) return 1'b0;
+    function bit quiet(longint now);
+      if (tokens.size() != 0 || !reads_quiet(now)) return 1'b0;
       for (int k = 0; k < SLICES; k++) begin
         foreach (jobs[k][i]) begin
           if (jobs[k][i].is_release || !job_may_be_done(jobs[k][i])) return 1'b0;
@@ -771,8 +850,9 @@ package mre_model_pkg;
       foreach (tokens[i]) if (shown++ < limit) bench_error($sformatf("up-tree token %h never came", tokens[i].data));
       foreach (reads[i])
         if (shown++ < limit)
-          bench_error($sformatf("no response to packet %h from slice %0d accepted at edge %0d", reads[i].packet,
-                                reads[i].slice, reads[i].accepted));
+          bench_error($sformatf("no response to packet %h from slice %0d accepted at edge %0d%s", reads[i].packet,
+                                reads[i].slice, reads[i].accepted,
+                                reads[i].may_drop ? ", and not yet counted as dropped" : ""));
       if (shown == 0) return;
     endfunction
 

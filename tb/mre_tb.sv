@@ -96,6 +96,8 @@ package mre_bench_pkg;
     longint last_accept_edge[4] = '{0, 0, 0, 0};
     longint first_copy_edge[4] = '{0, 0, 0, 0};
     longint first_up_edge = 0;
+    int ready_wait[4] = '{0, 0, 0, 0};
+    int longest_ready_wait[4] = '{0, 0, 0, 0};
 
     // random numbers of our own, so that a seed gives the same run in every simulator
     function bit [63:0] random64();
@@ -273,6 +275,10 @@ package mre_bench_pkg;
       end
       vif.credit_up = up_pulse;
       up_pulse_last = up_pulse;
+      if (up_hold) begin
+        model.up_free_since = now;
+        model.reads_at_risk();
+      end
 
       if (failures >= FAILURE_LIMIT) finish_run();
     endfunction
@@ -327,6 +333,12 @@ package mre_bench_pkg;
         if (stimulus[k].size() != 0 && !(gap_percent[k] != 0 && chance(gap_percent[k]))) valid = 1'b1;
         vif.desc_valid[k] = valid;
         vif.desc_data[64 * k +: 64] = valid ? stimulus[k][0] : random64();
+        if (valid && reset_drive && !reset_phase && vif.desc_ready[k] !== 1'b1) begin
+          ready_wait[k]++;
+          if (ready_wait[k] > longest_ready_wait[k]) longest_ready_wait[k] = ready_wait[k];
+        end else begin
+          ready_wait[k] = 0;
+        end
         if (!valid || !reset_drive || vif.desc_ready[k] !== 1'b1) continue;
         if (trace) $display("%0d accept %0d %h", now, k, stimulus[k][0]);
         model.accept(k, stimulus[k][0], now);
@@ -425,9 +437,12 @@ package mre_bench_pkg;
       int calm = 0;
       int waited = 0;
       while (calm < 24) begin
+        bit [3:0] unsettled = sources_idle() && !up_hold ? model.reads_unsettled() : '0;
+        // a read of its own slice tells whether an unsure read was dropped
+        for (int k = 0; k < SLICES; k++) if (unsettled[k]) read_errors(k, random_below(4));
         step();
         waited++;
-        if (sources_idle() && model.quiet()) calm++;
+        if (sources_idle() && model.quiet(vif.edges)) calm++;
         else calm = 0;
         if (waited > limit) begin
           bench_error($sformatf("nothing settles after %0d cycles", limit));
@@ -439,6 +454,8 @@ package mre_bench_pkg;
           finish_run();
         end
       end
+
+      void'(model.close_reads(vif.edges));
     endtask
 
     task wait_sent(int slice, int limit = 2000);
@@ -530,7 +547,7 @@ package mre_bench_pkg;
 
     task wait_reads(int limit = 400);
       int waited = 0;
-      while (model.reads.size() != 0) begin
+      while (!model.reads_quiet(vif.edges)) begin
         step();
         if (++waited > limit) begin
           bench_error($sformatf("read-back not answered after %0d cycles", limit));
@@ -1855,6 +1872,425 @@ package mre_bench_pkg;
       finish_checks();
     endtask
 
+    // shared by the owed-token and read-back runs
+    task up_credit_to(int target, int barrier);
+      int waited = 0;
+      up_hold = 1'b0;
+      while ((up_view != UP_CREDIT_DEPTH || up_due.size() != 0) && waited < 200) begin
+        step();
+        waited++;
+      end
+      if (up_view != UP_CREDIT_DEPTH) bench_error($sformatf("up_ holds %0d credits after %0d cycles, not %0d",
+                                                            up_view, waited, UP_CREDIT_DEPTH));
+      up_hold = 1'b1;
+      up_allow = 0;
+
+      // no more than four reads at once, so that none can be dropped
+      for (int used = 0; used < UP_CREDIT_DEPTH - target; used += RESPONSE_SLOTS) begin
+        for (int i = used; i < UP_CREDIT_DEPTH - target && i < used + RESPONSE_SLOTS; i++)
+          read_child(i % SLICES, barrier, i % 2);
+        wait_all_sent();
+        wait_reads();
+      end
+      run(8);
+      if (up_view != target) bench_error($sformatf("up_ holds %0d credits, not %0d", up_view, target));
+    endtask
+
+    function bit token_due(int barrier);
+      foreach (model.tokens[i]) if (model.tokens[i].barrier == barrier) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Interior barriers of all four banks complete on one edge while up_ has one credit or none. The
+    // three or four owed tokens must each leave on a later credit_up pulse, and every barrier must
+    // complete again after its release.
+    task test_simultaneous();
+      int groups[4];
+      int barriers[4];
+      int parents[4];
+      int epochs[4];
+      int credit_left[10] = '{1, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+      int pulse_at[10] = '{0, 0, 2, 6, 8, 9, 10, 12, 16, 40};
+      int winners[4] = '{0, 0, 0, 0};
+      start();
+      for (int b = 0; b < 4; b++) begin
+        groups[b] = 340 + b;
+        barriers[b] = 4 * (160 + 3 * b) + b;
+        parents[b] = random_below(PORTS);
+        epochs[b] = random_below(64);
+        setup_barrier(b, groups[b], barriers[b], ROLE_INTERIOR, parents[b], 1, epochs[b], random_ports(2));
+      end
+      settle();
+
+      for (int trial = 0; trial < 10; trial++) begin
+        longint previous[4];
+        longint accepted;
+        int winner = -1;
+        int due;
+        up_credit_to(credit_left[trial], barriers[trial % 4]);
+
+        // four completions on one edge
+        model.up_blocked = 1'b1;
+        for (int k = 0; k < SLICES; k++) begin
+          previous[k] = accepted_count[k];
+          send_token(k, groups[k], epochs[k]);
+        end
+        for (int k = 0; k < SLICES; k++) wait_accepted(k, previous[k]);
+        accepted = last_accept_edge[0];
+        for (int k = 1; k < SLICES; k++)
+          if (last_accept_edge[k] != accepted)
+            bench_error($sformatf("trial %0d: the token of slice %0d was taken at edge %0d, not %0d", trial, k,
+                                  last_accept_edge[k], accepted));
+
+        // the one credit, either left over or returned at pulse_at cycles after the tokens
+        if (credit_left[trial] == 0) begin
+          while (vif.edges + 2 < accepted + pulse_at[trial]) step();
+          if (model.tokens.size() != 4)
+            bench_error($sformatf("trial %0d: %0d of four tokens due before any credit", trial, model.tokens.size()));
+          up_allow = 1;
+        end
+        while (vif.edges < accepted + pulse_at[trial] + 40) step();
+        model.up_blocked = 1'b0;
+        if (model.tokens.size() != 3)
+          bench_error($sformatf("trial %0d: %0d of four tokens still due after one credit, not 3", trial,
+                                model.tokens.size()));
+        for (int b = 0; b < 4; b++) if (!token_due(barriers[b])) winner = b;
+        if (winner >= 0) winners[winner]++;
+        $display("trial %0d: credit left %0d, pulse at +%0d, bank %0d took the credit", trial, credit_left[trial],
+                 credit_left[trial] == 0 ? pulse_at[trial] : 0, winner);
+
+        // the owed tokens leave one per pulse
+        for (int i = 0; i < 3; i++) begin
+          due = model.tokens.size();
+          up_allow = 1;
+          run(40);
+          if (model.tokens.size() != due - 1)
+            bench_error($sformatf("trial %0d: pulse %0d let %0d owed tokens out, not one", trial, i + 1,
+                                  due - model.tokens.size()));
+        end
+        up_hold = 1'b0;
+        settle();
+        if (trial % 3 == 0) begin
+          for (int b = 0; b < 4; b++) read_record((b + trial) % SLICES, barriers[b]);
+          settle();
+        end
+
+        // releases from the parents, and the next epoch
+        for (int b = 0; b < 4; b++) begin
+          send_release(parents[b], groups[b], epochs[b]);
+          epochs[b] = (epochs[b] + 1) % 64;
+        end
+        settle();
+      end
+      $display("credit taken by bank 0 to 3: %0d %0d %0d %0d times", winners[0], winners[1], winners[2], winners[3]);
+
+      // every barrier completes once more with credit to spare
+      for (int k = 0; k < SLICES; k++) send_token(k, groups[k], epochs[k]);
+      wait_tokens(60, "four completions after the owed rounds");
+      settle();
+      for (int b = 0; b < 4; b++) read_record(b, barriers[b]);
+      settle();
+      for (int b = 0; b < 4; b++) begin
+        send_release(parents[b], groups[b], epochs[b]);
+        epochs[b] = (epochs[b] + 1) % 64;
+      end
+      settle();
+      for (int b = 0; b < 4; b++) read_record((b + 1) % SLICES, barriers[b]);
+      finish_checks();
+    endtask
+
+    function bit header_due(int slice, int group);
+      foreach (model.jobs[slice][i])
+        if (!model.jobs[slice][i].is_release && model.jobs[slice][i].group == group &&
+            !model.job_may_be_done(model.jobs[slice][i]))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A slice with two free entries, one of them kept for releases, takes a header and two releases that
+    // arrive back to back. The header is sent at a different cycle in each trial, since the exact meeting
+    // cannot be forced from the ports. A second sweep sends three headers back to back instead of one.
+    task test_release_race();
+      int slice = 2;
+      int source = 0;
+      int race_base = 7;
+      int starved = random_below(PORTS);
+      int other = (starved + 1 + random_below(PORTS - 1)) % PORTS;
+      bit [63:0] busy = (64'd1 << starved) | (64'd1 << other);
+      int filler = CREDIT_DEPTH + ACTIVE_ENTRIES - 2;
+      int barriers[2];
+      int epochs[2];
+      start();
+      write_group(slice, 350, plain_entry(busy));
+      write_group(slice, 351, plain_entry(random_ports(2, busy)));
+      read_group(slice, 351, 0, slice);
+      for (int i = 0; i < 2; i++) begin
+        barriers[i] = 4 * (170 + i) + slice;
+        epochs[i] = random_below(64);
+        setup_barrier(source, 352 + i, barriers[i], ROLE_ROOT, 0, 1, epochs[i], random_ports(2, busy));
+      end
+      settle();
+
+      for (int trial = 0; trial < 34; trial++) begin
+        int offset = trial % 17 - 8;
+        int burst = (trial < 17) ? 1 : 3;
+        longint other_before = copies_to[64 * slice + other];
+        longint starved_before = copies_to[64 * slice + starved];
+        longint token_edges[$];
+        longint header_edges[$];
+        longint tokens_before = accepted_count[source];
+        longint headers_before;
+        int header_step = race_base + offset;
+        int waited = 0;
+
+        // all entries but two hold a header whose starved copy waits
+        hold_return[64 * slice + starved] = 1'b1;
+        repeat (filler) send_header(slice, 350);
+        wait_sent(slice);
+        while (copies_to[64 * slice + other] - other_before < filler && waited < 200) begin
+          step();
+          waited++;
+        end
+        run(10);
+        if (copies_to[64 * slice + other] - other_before != filler ||
+            copies_to[64 * slice + starved] - starved_before != CREDIT_DEPTH)
+          bench_error($sformatf("offset %0d: slice %0d loaded %0d headers and sent %0d starved copies, not %0d and %0d",
+                                offset, slice, copies_to[64 * slice + other] - other_before,
+                                copies_to[64 * slice + starved] - starved_before, filler, CREDIT_DEPTH));
+
+        // two root completions on consecutive cycles, and the header
+        headers_before = accepted_count[slice];
+        for (int c = (header_step < 0) ? header_step : 0;
+             c <= header_step || header_edges.size() < burst || token_edges.size() < 2; c++) begin
+          longint seen_tokens = accepted_count[source];
+          longint seen_headers = accepted_count[slice];
+          if (c == 0) begin
+            send_token(source, 352, epochs[0]);
+            send_token(source, 353, epochs[1]);
+          end
+          if (c == header_step) repeat (burst) send_header(slice, 351);
+          step();
+          if (accepted_count[source] != seen_tokens) token_edges.push_back(last_accept_edge[source]);
+          if (accepted_count[slice] != seen_headers) header_edges.push_back(last_accept_edge[slice]);
+          if (c > 400) begin
+            bench_error($sformatf("offset %0d: the race descriptors were not taken", offset));
+            break;
+          end
+        end
+        wait_all_sent();
+        if (token_edges.size() != 2 || token_edges[1] != token_edges[0] + 1)
+          bench_error($sformatf("offset %0d: the two tokens were not taken on consecutive edges", offset));
+        else if (trace || offset == -8 || offset == 8)
+          $display("%0d header(s) at offset %0d: tokens taken at edges %0d and %0d, first header at %0d", burst,
+                   offset, token_edges[0], token_edges[1], header_edges[0]);
+        epochs[0] = (epochs[0] + 1) % 64;
+        epochs[1] = (epochs[1] + 1) % 64;
+
+        // the releases and the header go through while the starved copies still wait
+        wait_releases(slice, 150, $sformatf("releases meeting a header at offset %0d", offset));
+        waited = 0;
+        while (header_due(slice, 351) && waited < 150) begin
+          step();
+          waited++;
+        end
+        if (header_due(slice, 351))
+          bench_error($sformatf("offset %0d: %0d header(s) not replicated with two entries free", offset, burst));
+
+        // drain before the next trial
+        hold_return[64 * slice + starved] = 1'b0;
+        settle();
+        if (copies_to[64 * slice + starved] - starved_before != filler)
+          bench_error($sformatf("offset %0d: %0d starved copies after the drain, not %0d", offset,
+                                copies_to[64 * slice + starved] - starved_before, filler));
+      end
+      for (int i = 0; i < 2; i++) read_record(i, barriers[i]);
+      finish_checks();
+    endtask
+
+    // Reads sent ahead of headers and group writes while up_ has no credit. Every slice listed in
+    // 'through' sends its reads, then rewrites its own probe group so that it sends to 'ports[k]'.
+    task readback_flood(int through[$], int reads_per_slice, int ports[4], int first_group, int bank, string what);
+      bit [63:0] packets[4][$];
+      bit answered[4][$];
+      bit [63:0] probed[4];
+      longint copies_before[4][4];
+      int total = 0;
+      int replies = 0;
+      int waited = 0;
+      int closed;
+      bit done;
+      int serial_read = 0;
+
+      for (int k = 0; k < SLICES; k++) longest_ready_wait[k] = 0;
+      foreach (through[t]) begin
+        int k = through[t];
+        int port = slice_port(k);
+        for (int i = 0; i < reads_per_slice; i++) begin
+          bit [63:0] packet;
+          int n = serial_read++;
+          case (i % 6)
+            0, 3: packet = make_config(port, OP_GROUP_READ, first_group + n % 8, n % 4, (n / 4) % 4, 32'(random64()));
+            1: packet = make_config(port, OP_RECORD_READ, readback_barrier(n % 4), n % 4, (n / 4) % 4, 32'(random64()));
+            2: packet = make_config(port, OP_CHILD_READ, readback_barrier(n % 4), n % 4, (n / 4) % 4, 32'(random64()));
+            4: packet = make_config(port, OP_ERROR_READ, n % 4, n % 4, (n / 4) % 4, 32'(random64()));
+            default: packet = make_config(port, OP_GROUP_READ, first_group + (n + 3) % 8, (n + 1) % 4, n % 4,
+                                          32'(random64()));
+          endcase
+          packets[k].push_back(packet);
+          send(k, packet);
+          total++;
+        end
+
+        // headers and a group write behind the reads
+        for (int i = 0; i < 60; i++) send_header(k, first_group + (i + k) % 8);
+        write_group(k, first_group + 8 + k, plain_entry(64'd1 << ports[k]));
+        for (int i = 0; i < 80; i++) send_header(k, first_group + (i + 3 * k) % 8);
+      end
+      for (int k = 0; k < SLICES; k++)
+        for (int j = 0; j < 4; j++) copies_before[k][j] = copies_to[64 * k + ports[j]];
+
+      // desc_ready stays up and the headers go through, with no credit on up_
+      wait_all_sent(1500);
+      while (waited < 800) begin
+        done = 1'b1;
+        foreach (through[t]) if (model.pending_headers(through[t]) != 0) done = 1'b0;
+        if (done) break;
+        step();
+        waited++;
+      end
+      if (!done) bench_error($sformatf("%s: headers behind the reads not replicated after %0d cycles", what, waited));
+      for (int k = 0; k < SLICES; k++)
+        if (longest_ready_wait[k] > 64)
+          bench_error($sformatf("%s: desc_ready of slice %0d stayed low for %0d cycles", what, k,
+                                longest_ready_wait[k]));
+
+      // each rewritten group sends to its new port from every slice, probed every 16 cycles
+      for (int k = 0; k < SLICES; k++) probed[k] = '0;
+      waited = 0;
+      do begin
+        done = 1'b1;
+        foreach (through[t]) begin
+          int g = through[t];
+          for (int k = 0; k < SLICES; k++) begin
+            if (probed[k][g]) continue;
+            if (copies_to[64 * k + ports[g]] != copies_before[k][g]) begin
+              probed[k][g] = 1'b1;
+              continue;
+            end
+            done = 1'b0;
+            if (waited % 16 == 0) send_header(k, first_group + 8 + g);
+          end
+        end
+        if (!done) begin
+          step();
+          waited++;
+        end
+      end while (!done && waited < 1000);
+      if (!done) bench_error($sformatf("%s: a group write has not taken effect after %0d cycles", what, waited));
+      wait_all_sent();
+      if (up_view != 0 || model.unsure_reads() != total)
+        bench_error($sformatf("%s: %0d of %0d reads answered while up_ had no credit", what,
+                              total - model.unsure_reads(), total));
+
+      // one credit for each slot, then every response that got a slot is out
+      up_allow = RESPONSE_SLOTS;
+      run(60);
+      foreach (through[t]) begin
+        int k = through[t];
+        bit gap = 1'b0;
+        string pattern = "";
+        foreach (packets[k][i]) begin
+          answered[k].push_back(!model.read_pending(packets[k][i]));
+          pattern = {pattern, answered[k][i] ? "1" : "0"};
+          if (answered[k][i]) replies++;
+          if (answered[k][i] && gap)
+            bench_error($sformatf("%s: read %0d of slice %0d answered after an earlier one was dropped", what, i, k));
+          if (!answered[k][i]) gap = 1'b1;
+        end
+        $display("%s: reads of slice %0d answered %s", what, k, pattern);
+      end
+      if (replies != RESPONSE_SLOTS)
+        bench_error($sformatf("%s: %0d of %0d reads answered, not %0d", what, replies, total, RESPONSE_SLOTS));
+      if (up_view != 0) bench_error($sformatf("%s: up_ holds %0d credits after the responses, not 0", what, up_view));
+
+      // the rest were dropped, and the counter says so
+      closed = model.close_reads(vif.edges, 1'b1);
+      if (closed != total - replies)
+        bench_error($sformatf("%s: %0d reads left over, not %0d", what, closed, total - replies));
+      read_errors(through[0], bank);
+      up_allow = 1;
+      wait_all_sent();
+      wait_reads();
+      $display("%s: %0d reads, %0d answered, dropped-read counter %0d, %0d dropped so far", what, total, replies,
+               model.last_dropped_count, model.dropped_reads);
+    endtask
+
+    function int readback_barrier(int bank);
+      return 4 * (180 + bank) + bank;
+    endfunction
+
+    // configuration reads while up_ has no credit
+    task test_readback();
+      int first_group = 360;
+      int epochs[4];
+      int ports[4];
+      int back[4];
+      int one[$];
+      int all[$];
+      bit [63:0] spread = random_ports(16);
+      int found = 0;
+      start();
+      for (int p = 0; p < PORTS; p++) if (spread[p]) begin
+        if (found < 8) write_group(found % SLICES, first_group + found, plain_entry(64'd1 << p));
+        else if (found < 12) ports[found - 8] = p;
+        else back[found - 12] = p;
+        found++;
+      end
+      for (int k = 0; k < SLICES; k++) write_group(k, first_group + 8 + k, plain_entry(64'd1 << back[k]));
+      for (int b = 0; b < 4; b++) begin
+        epochs[b] = random_below(64);
+        setup_barrier(b, first_group + 12 + b, readback_barrier(b), ROLE_ROOT, 0, 50, epochs[b], random_ports(2));
+      end
+      settle();
+
+      // three errors in bank 1, for the low half of ERROR_READ
+      repeat (3) send_token(random_below(SLICES), first_group + 13, epochs[1] + 7);
+      settle();
+      read_errors(2, 1);
+      settle();
+
+      // through one slice, then through all four
+      up_credit_to(0, readback_barrier(0));
+      one.push_back(1);
+      readback_flood(one, 24, ports, first_group, 1, "one slice");
+      if (model.last_dropped_count != 20)
+        bench_error($sformatf("dropped-read counter %0d after one slice, not 20", model.last_dropped_count));
+      for (int k = 0; k < SLICES; k++) all.push_back(k);
+      readback_flood(all, 8, back, first_group, 1, "four slices");
+      if (model.last_dropped_count != 48)
+        bench_error($sformatf("dropped-read counter %0d after four slices, not 48", model.last_dropped_count));
+
+      // credit back: reads answered again, and the tables hold what was written
+      up_hold = 1'b0;
+      settle();
+      for (int k = 0; k < SLICES; k++) begin
+        read_group(k, first_group + 8 + k, 0, (k + 1) % SLICES);
+        read_record(k, readback_barrier(k));
+      end
+      read_all_errors();
+      settle();
+
+      // the counter is cleared by reset
+      apply_reset(8);
+      read_errors(0, 1);
+      wait_all_sent();
+      wait_reads();
+      $display("dropped-read counter %0d after reset", model.last_dropped_count);
+      if (model.last_dropped_count != 0)
+        bench_error($sformatf("dropped-read counter %0d after reset, not 0", model.last_dropped_count));
+      finish_checks();
+    endtask
+
     task main();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -1878,6 +2314,9 @@ package mre_bench_pkg;
         "queue": test_queue();
         "barrier": test_barrier();
         "random": test_random();
+        "simultaneous": test_simultaneous();
+        "release_race": test_release_race();
+        "readback": test_readback();
         default: bench_error($sformatf("no test named %s", test_name));
       endcase
       finish_run();
