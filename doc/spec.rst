@@ -523,8 +523,10 @@ Power grid
 ----------
 
 The slice builds its grid on M1 to M5, with rails on M1 and M2 and straps on
-M3 and M5. The M5 straps cross the macros' M4 power pins and serve as the
-power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
+M5, joined by a via stack at every crossing. M3 and M4 carry no straps,
+because a strap on M3 under one on M5 would need a via stack along its whole
+length, and the kit's rules limit an M4 shape to 480 nm across. The M5 straps
+cross the macros' M4 power pins and serve as the power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
 straps that land on the slices' M5 pins, and builds an M8 and M9 mesh fed from
 bumps at a 50 um pitch for each rail, about 9 x 3 bumps per rail over the die.
 

@@ -12,13 +12,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and the M3 and M5 straps as in the slice, for the column, the channels
-# and the margins. M6 and M7 run over the slices too and share those layers with
+# Rails and M5 straps as in the slice, for the column, the channels and the
+# margins. M6 and M7 run over the slices too and share those layers with
 # the side-port wires, so their straps are a pair every 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.102 -pitch 5.4 -offset 0.315
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
@@ -33,8 +32,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 # pdngen packs the cuts of V6 to V8 closer than the deck's spacing, so their
 # arrays get a cut pitch of their own.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M5}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08

@@ -55,10 +55,10 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # Supply shapes in the margin rows. An M5 strap that runs up to the die's
 # ports or the slices' pins, which lie on M5 every 96 nm, leaves the pins
 # beside it only vias from M6, which land in the slice's metal or past the die.
-# Under the slices the M4 and M5 shapes and the vias from M3 to M6 go, and
+# Under the slices the M4 and M5 shapes and the vias from M2 to M6 go, and
 # beside the other ports they stop two rows short of the die's edge. The rails
-# and the M3 straps still feed these rows. The M3 straps also run 9 nm past the
-# die, out to the edge of its border rails, and are cut back to it.
+# still feed these rows from the column and the channels. Shapes that run past
+# the die, out to the edge of its border rails, are cut back to it.
 set block [block]
 set die [$block getDieArea]
 set keep_out {}
@@ -107,12 +107,12 @@ foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       set level [supply_level $box]
-      if {$level < 3 || $level > 5.5} {
+      if {$level < 2.5 || $level > 5.5} {
         continue
       }
       set bottom [expr {max([$box yMin], [$die yMin])}]
       set top [expr {min([$box yMax], [$die yMax])}]
-      if {$level > 3} {
+      if {$level > 2} {
         foreach area $keep_out {
           lassign $area x1 y1 x2 y2
           if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || $top <= $y1 || $bottom >= $y2} {
