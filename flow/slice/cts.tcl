@@ -122,6 +122,10 @@ lappend lines [format "largest slew at a register clock pin, any corner: %.1f ps
 set read_register [get_pins -hierarchical u_lookup.read_entry*/D]
 lappend lines [format "read register (%d bits): worst setup slack %.1f ps at SS" \
   [llength $read_register] [get_property [lindex [find_timing_paths -to $read_register -scenes ss] 0] slack]]
+# Returned credits open the clock gates of the credit registers, late in the cycle.
+set credit_gates [get_pins u_credits.u_*_gate.u_icg/ENA]
+lappend lines [format "credit clock gates (%d enables): worst setup slack %.1f ps at SS" \
+  [llength $credit_gates] [get_property [lindex [find_timing_paths -to $credit_gates -scenes ss] 0] slack]]
 lappend lines [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps after the tree and repair" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 puts [join $lines \n]
