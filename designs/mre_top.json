@@ -66,17 +66,14 @@
       "+test=header_latency",
       "+test=token_latency",
       "+test=reset",
-      "+test=config",
+      "+test=config,readback",
       "+test=order",
       "+test=credit",
-      "+test=entries",
-      "+test=owed",
+      "+test=entries,release_race",
+      "+test=owed,simultaneous",
       "+test=queue",
       "+test=barrier",
-      "+test=random +seed=1",
-      "+test=simultaneous",
-      "+test=release_race",
-      "+test=readback"
+      "+test=random +seed=1"
     ]
   },
   "flow": {

@@ -37,6 +37,7 @@ package mre_bench_pkg;
     // run settings
     real period_ns = 1.25;
     string test_name = "workload";
+    string tests[$];
     bit trace = 1'b0;
     int unsigned seed = 1;
     bit [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
@@ -2297,28 +2298,42 @@ package mre_bench_pkg;
       trace = $test$plusargs("trace");
       random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
       if (random_state == 0) random_state = 64'h1;
-      reset_crossbar();
-      for (int i = 0; i < 256; i++) copies_to[i] = 0;
-      for (int k = 0; k < SLICES; k++) first_copy_edge[k] = -1;
-      first_up_edge = -1;
-      case (test_name)
-        "workload": test_workload();
-        "header_latency": test_header_latency();
-        "token_latency": test_token_latency();
-        "reset": test_reset();
-        "config": test_config();
-        "order": test_order();
-        "credit": test_credit();
-        "entries": test_entries();
-        "owed": test_owed();
-        "queue": test_queue();
-        "barrier": test_barrier();
-        "random": test_random();
-        "simultaneous": test_simultaneous();
-        "release_race": test_release_race();
-        "readback": test_readback();
-        default: bench_error($sformatf("no test named %s", test_name));
-      endcase
+      // A run may name several tests, separated by commas, which follow each
+      // other, each from a reset.
+      begin
+        int from = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+          if (i == test_name.len() || test_name[i] == ",") begin
+            tests.push_back(test_name.substr(from, i - 1));
+            from = i + 1;
+          end
+        end
+      end
+
+      foreach (tests[t]) begin
+        reset_crossbar();
+        for (int i = 0; i < 256; i++) copies_to[i] = 0;
+        for (int k = 0; k < SLICES; k++) first_copy_edge[k] = -1;
+        first_up_edge = -1;
+        case (tests[t])
+          "workload": test_workload();
+          "header_latency": test_header_latency();
+          "token_latency": test_token_latency();
+          "reset": test_reset();
+          "config": test_config();
+          "order": test_order();
+          "credit": test_credit();
+          "entries": test_entries();
+          "owed": test_owed();
+          "queue": test_queue();
+          "barrier": test_barrier();
+          "random": test_random();
+          "simultaneous": test_simultaneous();
+          "release_race": test_release_race();
+          "readback": test_readback();
+          default: bench_error($sformatf("no test named %s", tests[t]));
+        endcase
+      end
       finish_run();
     endtask
 
