@@ -57,8 +57,9 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # beside it only vias from M6, which land in the slice's metal or past the die.
 # Under the slices the M4 and M5 shapes and the vias from M2 to M6 go, and
 # beside the other ports they stop two rows short of the die's edge. The rails
-# still feed these rows from the column and the channels. Shapes that run past
-# the die, out to the edge of its border rails, are cut back to it.
+# still feed these rows from the column and the channels. Straps that run past
+# the die, out to the edge of its border rails, are cut back to it, and via
+# stacks there go.
 set block [block]
 set die [$block getDieArea]
 set keep_out {}
@@ -131,6 +132,9 @@ foreach net_name {VDD VSS} {
       }
       if {$bottom == [$box yMin] && $top == [$box yMax]} {
         continue
+      }
+      if {[$box isVia]} {
+        set top $bottom
       }
       set shape [list [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top [$box getWireShapeType]]
       odb::dbSBox_destroy $box
