@@ -3,13 +3,13 @@ Barrier engine models
 
 The barrier protocol and the bank pipeline of the barrier engine are checked
 with two Murphi models before the barrier RTL is written. The protocol model
-follows tokens, releases and owed completions between two switches. The
-pipeline model follows one bank cycle by cycle, from the token switch to the
-register-file write. Both are run by ``make model`` with the Rumur model
-checker (Debian package ``rumur``), which turns each model into a C verifier
-that we build with ``cc -O2 -mcx16`` and run on two threads. Every run must
-finish within five minutes, so both models are cut to the smallest size at
-which requests collide.
+follows tokens, releases, owed completions and configuration reads between
+two switches. The pipeline model follows one bank cycle by cycle, from the
+token switch to the register-file write. Both are run by ``make model`` with
+the Rumur model checker (Debian package ``rumur``), which turns each model
+into a C verifier that we build with ``cc -O2 -mcx16`` and run on two
+threads. Every run must finish within five minutes, so both models are cut to
+the smallest size at which requests collide.
 
 Bank pipeline
 -------------
@@ -90,11 +90,21 @@ and B, and a parent switch (root) with host D. Barrier 0 counts A and B at
 the child, and the child and D at the parent. Barrier 1 counts A at the child
 and the child at the parent. Each switch has an ingress queue of two
 descriptors in arrival order, one replication entry kept for releases and
-one for headers. The child's hosts also send multicast headers to D, which
-load the header entries on both switches. ``credit_up`` and the credits of
-the link are room in the other switch's ingress queue. Epochs count modulo 4.
-Each bank takes one descriptor at a time, so the pipeline is left to the other
-model.
+one for headers. Host D also sends multicast headers to host A. They load
+the parent's header entry, whose copy to the child waits for room in the
+child's ingress queue. ``credit_up`` and the credits of the link are room in
+the other switch's ingress queue. Epochs count modulo 4. Each bank takes one
+descriptor at a time, so the pipeline is left to the other model.
+
+Software on a child host reads the child's configuration. The reads enter
+the child's ingress queue among the parent's headers and releases, and the
+decoder takes the read at the head of the queue. Its result goes into one of
+``RESPONSE_SLOTS`` response slots, one in the model, and leaves on ``up_``
+when ``up_`` has credit, as a token does. A result that finds every slot
+taken is dropped, as the *Interface specification*, section *Configuration*,
+says, and a cover statement makes the run fail unless such a drop is seen.
+The ``cfg_`` FIFO is folded into the head of the queue, so a decoder that
+waits for a slot holds up the child's queue at once.
 
 Hosts send a token, wait for the release of that epoch and then send the next
 one. A token or release that the record does not expect is dropped and
@@ -102,7 +112,8 @@ counted as the *Interface specification* says, and an invariant requires
 the count to stay 0. A release to a host that sent no token, or of another epoch, fails an
 assertion. The model also checks that the count of each record equals the
 arrivals taken in its epoch, that no state is without a move (deadlock), and
-that from every state every barrier can complete.
+that from every state every barrier can complete and every response can
+leave.
 
 A reset resets both switches and flushes the links between them. Software
 then rewrites the records of both barriers in both switches to epoch 0, and
@@ -111,21 +122,35 @@ the hosts start again at epoch 0.
 Results
 -------
 
-``make model`` runs the two models and three variants. Each variant turns one
+``make model`` runs the two models and four variants. Each variant turns one
 decision back and must fail with its counterexample, so that the
 counterexamples stay reproducible. The models run on two threads and the
 variants on one, which gives the same shortest trace every time. The times
-were taken on our shared 15-core machine.
+were taken on our shared 15-core machine while it was busy with other jobs,
+at a load average of about 10.
 
 =============================== ================================= ========== ====== =============
 Run                             Change                            States     Time   Result
 =============================== ================================= ========== ====== =============
-``bank_pipeline``               none                              2,479,179  106 s  no error
-``bank_pipeline_depth2``        bypass depth 2                    58,008     3 s    stale record
-``barrier_protocol``            none                              730,816    24 s   no error
-``barrier_protocol_stall``      banks stall instead of owing      17,626     1 s    deadlock
-``barrier_protocol_keep_epoch`` records keep their epoch          1,097      1 s    dropped token
+``bank_pipeline``               none                              2,479,179  141 s  no error
+``bank_pipeline_depth2``        bypass depth 2                    58,008     4 s    stale record
+``barrier_protocol``            none                              1,420,928  70 s   no error
+``barrier_protocol_stall``      banks stall instead of owing      4,201      < 1 s  deadlock
+``barrier_protocol_keep_epoch`` records keep their epoch          2,659      < 1 s  dropped token
+``barrier_protocol_wait_up``    decoder waits for ``up_``         6,648      < 1 s  deadlock
 =============================== ================================= ========== ====== =============
+
+The protocol model spends 38 s on the search and the rest on the liveness
+check. It has about twice the states of the model without reads (730,816),
+because the reads and the response slot multiply the states of the child's
+queue.
+
+We also ran three mutants of the protocol model by hand. With two response
+slots it passes with 2,131,392 states in 99 s, and with two slots and a
+waiting decoder it deadlocks after 15,127 states, because the loop then needs
+one more read. With headers in both directions, the header entries of the
+two switches wait for room in each other's queues, and the model deadlocks
+after 17,647 states without any read, so that traffic is left out.
 
 We also ran two mutants of the pipeline by hand. With the drain's bit clear
 applied after the update's bit write, the model still passes, so the order
@@ -145,15 +170,23 @@ compare is in use all the time. With no record access allowed the checker
 finds the same loss for a release picked three cycles after a token of the
 same barrier.
 
-Stalling bank. The parent completes barrier 0 and loads its release into the
-kept entry, where the copy to the child waits for room. It then completes
-barrier 1, whose release finds no entry, so the bank stalls. Host D's next
-token and a header from the child fill the parent's ingress, and the token
-cannot enter the stalled bank. The child's header entry waits for room in
-the parent's ingress, the child's ingress fills with headers, and the copy of
-release 0 never gets room. This is the loop of review finding R14. With owed
-completions the parent marks release 1 ``OWED_REL``, keeps taking its ingress,
-and every queue drains.
+Stalling bank. Host A sends its tokens of barriers 1 and 0, and two headers
+from host D fill the parent's ingress. The child completes barrier 1, but the
+parent has no room, so the child's bank stalls with the up-tree token. Host
+B's token fills the child's ingress behind A's token of barrier 0, which
+cannot enter the stalled bank. The parent loads a header whose copy to the
+child waits for room, and host D's token fills the parent's ingress again.
+With owed completions the child marks barrier 1 ``OWED_UP``, keeps taking its
+ingress, and every queue drains.
+
+Decoder waiting for ``up_``. Two headers from host D fill the parent's
+ingress, and a child host sends three reads. The response to the first read
+takes the only slot and waits for ``up_`` credit, that is for room in the
+parent. The parent loads a header whose copy to the child waits for room, and
+D's next header fills the parent's ingress again. The read at the head of the
+child's queue waits for the slot, so neither queue moves again. With the
+drop, that read is dropped, the child's queue drains, and so does the
+parent's.
 
 Epochs kept across a reset. Host A sends barrier 1 epoch 0, the child sends
 its token up, and the parent completes epoch 0 and moves to epoch 1. The
@@ -213,6 +246,13 @@ are returned promptly.
        ``up_`` credit. Then one more ``credit_up`` pulse.
      - One token leaves at once and the other after the pulse, each exactly
        once.
+   * - Reads without ``up_`` credit
+     - The ``up_`` credit is used up and ``credit_up`` withheld. One slice
+       offers 24 reads of every kind, then 140 headers and a group write.
+       Then four ``credit_up`` pulses and an ``ERROR_READ`` (``+test=readback``).
+     - The headers are replicated and the write takes effect before any
+       credit returns. The four responses in the slots leave after the
+       pulses, and the ``ERROR_READ`` response returns 20 in ``data[31:16]``.
    * - Reset after completion
      - Interior barrier completes and sends its token up. ``rst_n`` is
        pulled low before the release is offered. After ``desc_ready`` rises,
@@ -257,4 +297,10 @@ the write mask keeps the halves apart and the compare includes the half.
 The protocol model has one bank per switch and no pipeline, ingress queues of
 two, one kept entry and one header entry, no ``rel_`` FIFO and epochs modulo
 4. The switches are reset together, and a reset of one switch alone is not
-modelled.
+modelled. Headers travel only from host D to host A, and host A takes every
+copy at once, so the child uses no header entry. Reads come only from a child
+host to the child's decoder, and there is one response slot in place of four.
+The ``cfg_`` FIFO would only lengthen the loop by one read for each of its
+words. A response needs ``up_`` credit but takes no room in the parent,
+because it goes to the host that sent the read. Writes are left out, since
+they have no response.

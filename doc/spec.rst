@@ -218,8 +218,9 @@ by the same bypass, and a write cannot land in the middle of an update.
 Before the barrier RTL is written, the protocol and the bank pipeline are
 checked with two Murphi models (``make model``), at the smallest size at
 which tokens collide. The protocol model holds two switches with their
-arrivals, completions, owed tokens, releases, epochs and reset, treats any
-message that a state does not expect as an error, and checks for deadlock.
+arrivals, completions, owed tokens, releases, epochs, configuration reads and
+reset, treats any message that a state does not expect as an error, and
+checks for deadlock.
 The pipeline model runs the merge, read, bypass and write cycle by cycle with
 all its tables and only the stalls and bypasses given here.
 

@@ -1,4 +1,4 @@
--- Barrier tokens, releases and owed completions across two switches
+-- Barrier tokens, releases, owed completions and read-back across two switches
 
 const
   EPOCHS: 4;
@@ -6,6 +6,8 @@ const
   OWED: true;
   REWRITE_AFTER_RESET: true;
   RESETS: 1;
+  RESPONSE_SLOTS: 1;
+  DROP_READS: true;
 
 type
   switch_t: enum { CHILD, PARENT };
@@ -20,7 +22,7 @@ type
   member_t: enum { A_IN_0, B_IN_0, D_IN_0, A_IN_1, CHILD_IN_0, CHILD_IN_1 };
   host_member_t: enum { HOST_A_0, HOST_B_0, HOST_D_0, HOST_A_1 };
 
-  kind_t: enum { TOKEN, RELEASE, HEADER };
+  kind_t: enum { TOKEN, RELEASE, HEADER, CONFIG };
 
   descriptor: record
     kind: kind_t;
@@ -64,6 +66,9 @@ var
 
   host_epoch: array [host_member_t] of epoch_t;
   waiting: array [host_member_t] of boolean;
+
+  -- read responses of the child waiting for up_
+  responses: 0..RESPONSE_SLOTS;
 
   errors: 0..1;
   resets: 0..RESETS;
@@ -299,6 +304,7 @@ begin
   for m: member_t do
     counted[m] := false;
   end;
+  responses := 0;
   errors := 0;
   resets := 0;
 end;
@@ -319,39 +325,66 @@ ruleset h: host_member_t do
   end;
 end;
 
--- multicast traffic from the child's hosts to host D
-rule "header from a child host"
-  has_room(CHILD)
+-- multicast traffic from host D to the child's hosts
+rule "header from host D"
+  has_room(PARENT)
 ==>
 var d: descriptor;
 begin
   undefine d;
   d.kind := HEADER;
+  push(PARENT, d);
+end;
+
+-- software on a child host reads the configuration
+rule "configuration read from a child host"
+  has_room(CHILD)
+==>
+var d: descriptor;
+begin
+  undefine d;
+  d.kind := CONFIG;
   push(CHILD, d);
 end;
 
--- ingress queue head: tokens and releases to the bank, headers to an entry
+-- The cfg_ FIFO and the decoder are folded into the queue head, so a decoder
+-- that waits for a response slot holds up the child's queue at once.
+function head_can_leave(s: switch_t): boolean;
+begin
+  switch ingress[s].slot[0].kind
+  case HEADER: return s = CHILD | !header_entry[s].valid;
+  case CONFIG: return DROP_READS | responses < RESPONSE_SLOTS;
+  else return !held[s].valid;
+  end;
+end;
+
+-- ingress queue head: tokens and releases to the bank, headers to an entry,
+-- reads to the decoder
 ruleset s: switch_t do
   rule "ingress head leaves"
-    ingress[s].length > 0 &&
-    (ingress[s].slot[0].kind = HEADER ? !header_entry[s].valid
-                                      : !held[s].valid)
+    ingress[s].length > 0 && head_can_leave(s)
   ==>
   var d: descriptor;
   begin
     d := ingress[s].slot[0];
     pop(s);
-    if d.kind = HEADER then
-      header_entry[s].valid := true;
-      undefine header_entry[s].barrier;
-      undefine header_entry[s].epoch;
-      for p: port_t do
-        header_entry[s].remaining[p] := false;
-      end;
-      if s = CHILD then
+    switch d.kind
+    case HEADER:
+      -- host A always takes the copy, so the child needs no entry for it
+      if s = PARENT then
+        header_entry[s].valid := true;
+        undefine header_entry[s].barrier;
+        undefine header_entry[s].epoch;
+        for p: port_t do
+          header_entry[s].remaining[p] := false;
+        end;
         header_entry[s].remaining[LINK] := true;
-      else
-        header_entry[s].remaining[PORT_D] := true;
+      end;
+    case CONFIG:
+      -- a result that finds every slot taken is dropped
+      cover responses = RESPONSE_SLOTS "a read is dropped";
+      if responses < RESPONSE_SLOTS then
+        responses := responses + 1;
       end;
     else
       bank_takes(s, d);
@@ -446,6 +479,14 @@ ruleset s: switch_t do
   end;
 end;
 
+-- a response needs up_ credit, as a token does, and goes to the host that asked
+rule "response leaves on up_"
+  responses > 0 & has_room(PARENT)
+==>
+begin
+  responses := responses - 1;
+end;
+
 -- both switches reset at once, with the links between them flushed
 rule "reset of the tree"
   resets < RESETS & exists h: host_member_t do waiting[h] endexists
@@ -466,6 +507,7 @@ begin
       end;
     end;
   end;
+  responses := 0;
   for m: member_t do
     counted[m] := false;
   end;
@@ -488,7 +530,8 @@ invariant "count equals the arrivals taken in this epoch"
     end
   end;
 
-liveness "every barrier completes"
+liveness "every barrier completes and every response leaves"
+  responses = 0 &
   forall h: host_member_t do
     !waiting[h]
   end;

@@ -11,7 +11,8 @@ MODEL_CC := cc -O2 -mcx16
 # below, so that its counterexample stays reproducible. Variants run on one
 # thread, which gives the same shortest trace every time.
 MODEL_RUNS := bank_pipeline barrier_protocol
-MODEL_VARIANTS := bank_pipeline_depth2 barrier_protocol_stall barrier_protocol_keep_epoch
+MODEL_VARIANTS := bank_pipeline_depth2 barrier_protocol_stall barrier_protocol_keep_epoch \
+  barrier_protocol_wait_up
 
 bank_pipeline_depth2_BASE := bank_pipeline
 bank_pipeline_depth2_EDIT := s/BYPASS_DEPTH: 3;/BYPASS_DEPTH: 2;/
@@ -24,6 +25,10 @@ barrier_protocol_stall_EXPECT := deadlock
 barrier_protocol_keep_epoch_BASE := barrier_protocol
 barrier_protocol_keep_epoch_EDIT := s/REWRITE_AFTER_RESET: true;/REWRITE_AFTER_RESET: false;/
 barrier_protocol_keep_epoch_EXPECT := no token or release is dropped
+
+barrier_protocol_wait_up_BASE := barrier_protocol
+barrier_protocol_wait_up_EDIT := s/DROP_READS: true;/DROP_READS: false;/
+barrier_protocol_wait_up_EXPECT := deadlock
 
 bank_pipeline_DEADLOCK := off
 barrier_protocol_DEADLOCK := stuck
