@@ -2353,21 +2353,41 @@ module mre_tb;
 
   mre_bench_if bench_if (.clk(clk));
 
+  // The DUT's inputs are copied from the interface by a process of this module,
+  // a quarter period after the class writes them at the falling edge. In the
+  // sign-off command's simulator build, gates of a routed netlist that read
+  // inputs written only through the virtual interface were computed once at
+  // time 0 and never again.
+  logic rst_n_drive = 1'b0;
+  logic [3:0] desc_valid_drive = '0;
+  logic [255:0] desc_data_drive = '0;
+  logic [255:0] credit_return_drive = '0;
+  logic credit_up_drive = 1'b0;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    rst_n_drive = bench_if.rst_n;
+    desc_valid_drive = bench_if.desc_valid;
+    desc_data_drive = bench_if.desc_data;
+    credit_return_drive = bench_if.credit_return;
+    credit_up_drive = bench_if.credit_up;
+  end
+
   mre_top dut (
     .clk           (clk),
-    .rst_n         (bench_if.rst_n),
+    .rst_n         (rst_n_drive),
     .scan_en       (1'b0),
     .scan_in       (36'd0),
     .scan_out      (scan_out),
-    .desc_valid    (bench_if.desc_valid),
-    .desc_data     (bench_if.desc_data),
+    .desc_valid    (desc_valid_drive),
+    .desc_data     (desc_data_drive),
     .desc_ready    (bench_if.desc_ready),
-    .credit_return (bench_if.credit_return),
+    .credit_return (credit_return_drive),
     .copy_valid    (bench_if.copy_valid),
     .copy_data     (bench_if.copy_data),
     .up_valid      (bench_if.up_valid),
     .up_data       (bench_if.up_data),
-    .credit_up     (bench_if.credit_up)
+    .credit_up     (credit_up_drive)
   );
 
   // clock and watchdog
