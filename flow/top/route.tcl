@@ -57,9 +57,9 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # beside it only vias from M6, which land in the slice's metal or past the die.
 # Under the slices the M4 and M5 shapes and the vias from M2 to M6 go, and
 # beside the other ports they stop two rows short of the die's edge. The rails
-# still feed these rows from the column and the channels. Straps that run past
-# the die, out to the edge of its border rails, are cut back to it, and via
-# stacks there go.
+# still feed these rows from the column and the channels. M5 straps that run
+# past the die, out to the edge of its border rails, are cut back to it, while
+# the via stacks on those rails stay whole, as in the slice.
 set block [block]
 set die [$block getDieArea]
 set keep_out {}
@@ -113,12 +113,14 @@ foreach net_name {VDD VSS} {
       }
       set bottom [expr {max([$box yMin], [$die yMin])}]
       set top [expr {min([$box yMax], [$die yMax])}]
+      set clear 1
       if {$level > 2} {
         foreach area $keep_out {
           lassign $area x1 y1 x2 y2
           if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || $top <= $y1 || $bottom >= $y2} {
             continue
           }
+          set clear 0
           if {[$box isVia] || $level == 4} {
             set top $bottom
           } elseif {$y1 == [$die yMin] && $y2 < [$box yMax]} {
@@ -133,7 +135,10 @@ foreach net_name {VDD VSS} {
       if {$bottom == [$box yMin] && $top == [$box yMax]} {
         continue
       }
-      if {[$box isVia]} {
+      if {[$box isVia] || $level < 5} {
+        if {$clear} {
+          continue
+        }
         set top $bottom
       }
       set shape [list [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top [$box getWireShapeType]]
