@@ -66,12 +66,12 @@
       "+test=token_latency",
       "+test=reset",
       "+test=config,readback",
-      "+test=order",
+      "+test=order,age_order",
       "+test=credit",
       "+test=entries,release_race",
       "+test=owed,simultaneous",
       "+test=queue",
-      "+test=barrier",
+      "+test=barrier,empty_release",
       "+test=random +seed=1"
     ]
   },

@@ -16,9 +16,9 @@ SHARED = ["mre_pkg.sv", "mre_fifo.sv", "mre_credit_counter.sv", "mre_clock_gate.
           "mre_sram_256x128.sv", "mre_rf_128x64.sv"]
 
 BENCH_RUNS = ["+test=workload", "+test=header_latency", "+test=token_latency",
-              "+test=reset", "+test=config,readback", "+test=order", "+test=credit",
+              "+test=reset", "+test=config,readback", "+test=order,age_order", "+test=credit",
               "+test=entries,release_race", "+test=owed,simultaneous", "+test=queue",
-              "+test=barrier", "+test=random +seed=1"]
+              "+test=barrier,empty_release", "+test=random +seed=1"]
 
 MACRO_MODELS = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"]
 

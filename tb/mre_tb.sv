@@ -75,6 +75,9 @@ package mre_bench_pkg;
     int return_max = 6;
     bit [255:0] pulse_last = '0;
     bit [255:0] pulse_before = '0;
+    // copies to one output, in the order they leave
+    int watch_index = -1;
+    bit [63:0] watched[$];
 
     // parent link
     int up_view = UP_CREDIT_DEPTH;
@@ -131,6 +134,12 @@ package mre_bench_pkg;
         end
       end
       return bitmap;
+    endfunction
+
+    function int random_port(bit [63:0] avoid = '0);
+      int port;
+      do port = random_below(PORTS); while (avoid[port]);
+      return port;
     endfunction
 
     function int slice_port(int slice);
@@ -305,6 +314,7 @@ package mre_bench_pkg;
       outstanding[index]++;
       copies_to[index]++;
       copies_now[index] = 1'b1;
+      if (index == watch_index) watched.push_back(descriptor);
       return_due[index].push_back(now + random_range(return_min, return_max));
       copies_seen++;
       if (first_copy_edge[slice] < 0) first_copy_edge[slice] = now;
@@ -968,6 +978,181 @@ package mre_bench_pkg;
       finish_checks();
     endtask
 
+    // Gives back the credits of a held output one at a time, and each must carry the next copy in 'expected'.
+    task credits_in_order(int slice, int port, bit [63:0] expected[$], string what);
+      int index = 64 * slice + port;
+      if (watched.size() != 0)
+        bench_error($sformatf("%s: %0d copies to port %0d of slice %0d before any credit came back", what,
+                              watched.size(), port, slice));
+      foreach (expected[i]) begin
+        int waited = 0;
+        allow_return[index] = 1;
+        while (watched.size() <= i && waited < 40) begin
+          step();
+          waited++;
+        end
+        if (watched.size() <= i) begin
+          bench_error($sformatf("%s: no copy to port %0d of slice %0d after credit %0d", what, port, slice, i + 1));
+          break;
+        end
+        if (watched[i] != expected[i]) begin
+          string found = "not one of the trial";
+          foreach (expected[j])
+            if (expected[j] == watched[i]) found = $sformatf("number %0d in acceptance order", j + 1);
+          bench_error($sformatf("%s: copy %0d to port %0d of slice %0d is %h (%s), not %h", what, i + 1, port, slice,
+                                watched[i], found, expected[i]));
+        end
+        run(random_range(0, 6));
+      end
+      allow_return[index] = 0;
+    endtask
+
+    // Copies to one output leave in acceptance order when a younger header sits in a lower entry than an
+    // older one. In each layout the short headers (S) take low entries and leave, the headers that wait for
+    // the held output (W) stay above them, and later headers to that output take the freed entries. The
+    // credits then come back one at a time.
+    task test_age_order();
+      string layouts[8] = '{"SW", "SSW", "SWSW", "SSSWW", "WSSW", "SWSWSW", "SW", "SSW"};
+      int refills[8] = '{1, 2, 2, 3, 2, 3, 1, 2};
+      int positions[6] = '{15, 15, 3, 22, 0, 9};
+      int release_slices[6] = '{0, 1, 0, 2, 3, 0};
+      start();
+
+      for (int trial = 0; trial < 8; trial++) begin
+        int slice = trial % SLICES;
+        int port = 16 * ((trial + trial / SLICES) % SLICES) + random_below(16);
+        bit [63:0] short_ports = random_ports(2, 64'd1 << port);
+        int waiting = 0;
+        int waited = 0;
+        bit [63:0] expected[$];
+        string what = $sformatf("layout %s then %0d", layouts[trial], refills[trial]);
+        write_group(slice, 494, plain_entry(64'd1 << port));
+        write_group(slice, 495, plain_entry(short_ports));
+        write_group(slice, 496, plain_entry((64'd1 << port) | random_ports(1, 64'd1 << port)));
+        read_group(slice, 496, 0, slice);
+        settle();
+
+        // no credit left on the output
+        hold_return[64 * slice + port] = 1'b1;
+        repeat (CREDIT_DEPTH) send_header(slice, 494);
+        wait_outstanding(64 * slice + port, CREDIT_DEPTH, 300);
+        run(10);
+        if (outstanding[64 * slice + port] != CREDIT_DEPTH || model.pending_headers(slice) != 0)
+          bench_error($sformatf("%s: slice %0d is not idle with port %0d out of credit", what, slice, port));
+
+        // first wave back to back, then the short headers leave
+        watch_index = 64 * slice + port;
+        watched.delete();
+        for (int i = 0; i < layouts[trial].len(); i++) begin
+          if (layouts[trial][i] == "S") begin
+            send_header(slice, 495);
+          end else begin
+            expected.push_back(new_header(slice, 494 + 2 * (waiting % 2)));
+            send(slice, expected[$]);
+            waiting++;
+          end
+        end
+        wait_sent(slice);
+        while (model.pending_headers(slice) != waiting && waited < 100) begin
+          step();
+          waited++;
+        end
+        if (model.pending_headers(slice) != waiting)
+          bench_error($sformatf("%s: %0d headers of slice %0d still due, not the %0d waiting for port %0d", what,
+                                model.pending_headers(slice), slice, waiting, port));
+
+        // younger headers to the same output
+        for (int i = 0; i < refills[trial]; i++) begin
+          expected.push_back(new_header(slice, 494 + 2 * (i % 2)));
+          send(slice, expected[$]);
+        end
+        wait_sent(slice);
+        run(10);
+        credits_in_order(slice, port, expected, what);
+        watch_index = -1;
+        hold_return[64 * slice + port] = 1'b0;
+        settle();
+      end
+
+      // A release takes the kept entry while headers fill every other one. The header at 'position' shares
+      // an output with the release and the rest wait for another, with both outputs out of credit. The
+      // header is older, so its copy leaves first.
+      for (int trial = 0; trial < 6; trial++) begin
+        int slice = release_slices[trial];
+        int source = (slice + 1) % SLICES;
+        int held = random_port();
+        int shared_port = random_port(64'd1 << held);
+        int loaded = random_port((64'd1 << held) | (64'd1 << shared_port));
+        int free_port = random_port((64'd1 << held) | (64'd1 << shared_port) | (64'd1 << loaded));
+        int epoch = random_below(64);
+        longint loaded_before;
+        longint free_before;
+        int waited = 0;
+        bit [63:0] expected[$];
+        string what = $sformatf("release behind the header at position %0d", positions[trial]);
+        write_group(slice, 497, plain_entry(64'd1 << held));
+        write_group(slice, 498, plain_entry(64'd1 << shared_port));
+        write_group(slice, 499, plain_entry((64'd1 << held) | (64'd1 << loaded)));
+        write_group(slice, 500, plain_entry((64'd1 << shared_port) | (64'd1 << loaded)));
+        read_group(slice, 500, 0, slice);
+        setup_barrier(source, 501, 4 * 230 + slice, ROLE_ROOT, 0, 1, epoch,
+                      (64'd1 << shared_port) | (64'd1 << free_port));
+        settle();
+
+        hold_return[64 * slice + held] = 1'b1;
+        hold_return[64 * slice + shared_port] = 1'b1;
+        repeat (CREDIT_DEPTH) send_header(slice, 497);
+        repeat (CREDIT_DEPTH) send_header(slice, 498);
+        wait_outstanding(64 * slice + held, CREDIT_DEPTH, 300);
+        wait_outstanding(64 * slice + shared_port, CREDIT_DEPTH, 300);
+        run(10);
+        if (model.pending_headers(slice) != 0)
+          bench_error($sformatf("%s: slice %0d is not idle with both outputs out of credit", what, slice));
+
+        // every entry but the kept one, each sending to 'loaded' as it loads
+        watch_index = 64 * slice + shared_port;
+        watched.delete();
+        loaded_before = copies_to[64 * slice + loaded];
+        for (int i = 0; i < ACTIVE_ENTRIES - 1; i++) begin
+          if (i == positions[trial]) begin
+            expected.push_back(new_header(slice, 500));
+            send(slice, expected[$]);
+          end else begin
+            send_header(slice, 499);
+          end
+        end
+        wait_sent(slice);
+        while (copies_to[64 * slice + loaded] - loaded_before < ACTIVE_ENTRIES - 1 && waited < 100) begin
+          step();
+          waited++;
+        end
+        run(5);
+        if (copies_to[64 * slice + loaded] - loaded_before != ACTIVE_ENTRIES - 1)
+          bench_error($sformatf("%s: slice %0d loaded %0d headers, not %0d", what, slice,
+                                copies_to[64 * slice + loaded] - loaded_before, ACTIVE_ENTRIES - 1));
+
+        // the release loads and sends its port with credit at once
+        free_before = copies_to[64 * slice + free_port];
+        send_token(source, 501, epoch);
+        expected.push_back({KIND_RELEASE, 6'd0, 9'd501, 6'(epoch), 41'd0});
+        waited = 0;
+        while (copies_to[64 * slice + free_port] == free_before && waited < 60) begin
+          step();
+          waited++;
+        end
+        if (copies_to[64 * slice + free_port] == free_before)
+          bench_error($sformatf("%s: the release found no entry in slice %0d", what, slice));
+        run(5);
+        credits_in_order(slice, shared_port, expected, what);
+        watch_index = -1;
+        hold_return[64 * slice + held] = 1'b0;
+        hold_return[64 * slice + shared_port] = 1'b0;
+        settle();
+      end
+      for (int k = 0; k < SLICES; k++) read_record(k, 4 * 230 + k);
+      finish_checks();
+    endtask
+
     // credits arriving while the scheduler is idle, and a credit returned and spent in one cycle
     task test_credit();
       int ports[4];
@@ -1122,6 +1307,109 @@ package mre_bench_pkg;
         end
       end
       for (int b = 0; b < 4; b++) read_record(b, 4 * (40 + b) + b);
+      finish_checks();
+    endtask
+
+    // Releases with an empty child bitmap among releases with ports, queued on rel_ while every entry of
+    // their slice is busy. Headers for a held output fill the entries, a release that also waits for it
+    // takes the kept entry, and one to four more completions of the bank follow. The patterns give the
+    // order of releases with ports (P) and without (E), and the number queued changes from round to round.
+    task test_empty_release();
+      string patterns[15] = '{"PEPP", "EPEP", "E", "PE", "EPP", "EEPP", "P", "PPE", "PEEP", "EP", "PPEP", "EEEP",
+                              "EPEP", "PEPP", "EPPE"};
+      int banks[15] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 3};
+      int held[4];
+      int other[4];
+      int extra[4];
+      int epochs[4][5];
+      start();
+      return_min = 1;
+      return_max = 3;
+      for (int b = 0; b < 4; b++) begin
+        held[b] = random_port();
+        other[b] = random_port(64'd1 << held[b]);
+        extra[b] = random_port((64'd1 << held[b]) | (64'd1 << other[b]));
+        write_group(b, 470 + b, plain_entry((64'd1 << held[b]) | (64'd1 << other[b])));
+        read_group(b, 470 + b, 0, b);
+        for (int j = 0; j < 5; j++) begin
+          epochs[b][j] = random_below(64);
+          setup_barrier((b + 2) % SLICES, 474 + 5 * b + j, 4 * (220 + j) + b, ROLE_ROOT, 0, 1, epochs[b][j],
+                        j == 0 ? (64'd1 << held[b]) | (64'd1 << extra[b]) : 64'd0);
+        end
+      end
+      settle();
+
+      foreach (patterns[r]) begin
+        int b = banks[r];
+        int source = (b + 2) % SLICES;
+        int count = patterns[r].len();
+        int with_ports = 0;
+        int waited = 0;
+        longint other_before = copies_to[64 * b + other[b]];
+        longint extra_before = copies_to[64 * b + extra[b]];
+        string what = $sformatf("releases %s in slice %0d", patterns[r], b);
+
+        // child maps of the round, while every entry but the kept one takes a header for the held output
+        for (int j = 1; j <= count; j++) begin
+          bit [63:0] bitmap = '0;
+          if (patterns[r][j - 1] == "P") begin
+            bitmap = random_ports(random_range(1, 3));
+            with_ports++;
+          end
+          write_child(source, 4 * (220 + j) + b, bitmap);
+          read_child(source, 4 * (220 + j) + b, 0);
+        end
+        hold_return[64 * b + held[b]] = 1'b1;
+        repeat (CREDIT_DEPTH + ACTIVE_ENTRIES - 1) send_header(b, 470 + b);
+        wait_all_sent();
+        wait_reads();
+        while (copies_to[64 * b + other[b]] - other_before < CREDIT_DEPTH + ACTIVE_ENTRIES - 1 && waited < 200) begin
+          step();
+          waited++;
+        end
+        run(10);
+        if (copies_to[64 * b + other[b]] - other_before != CREDIT_DEPTH + ACTIVE_ENTRIES - 1 ||
+            outstanding[64 * b + held[b]] != CREDIT_DEPTH)
+          bench_error($sformatf("%s: %0d headers loaded and %0d copies to the held port, not %0d and %0d", what,
+                                copies_to[64 * b + other[b]] - other_before, outstanding[64 * b + held[b]],
+                                CREDIT_DEPTH + ACTIVE_ENTRIES - 1, CREDIT_DEPTH));
+
+        // the kept entry takes a release that waits for the held output too
+        send_token(source, 474 + 5 * b, epochs[b][0]);
+        epochs[b][0] = (epochs[b][0] + 1) % 64;
+        waited = 0;
+        while (copies_to[64 * b + extra[b]] == extra_before && waited < 60) begin
+          step();
+          waited++;
+        end
+        if (copies_to[64 * b + extra[b]] == extra_before)
+          bench_error($sformatf("%s: the first release found no entry", what));
+
+        // the rest wait on rel_, so none is replicated and none is owed
+        for (int j = 1; j <= count; j++) begin
+          send_token(source, 474 + 5 * b + j, epochs[b][j]);
+          epochs[b][j] = (epochs[b][j] + 1) % 64;
+        end
+        wait_sent(source);
+        run(30);
+        foreach (model.jobs[b][i])
+          if (model.jobs[b][i].is_release && model.jobs[b][i].barrier != 4 * 220 + b &&
+              model.jobs[b][i].received != '0)
+            bench_error($sformatf("%s: a release sent copies while every entry was busy", what));
+        if (model.pending_releases(b) != with_ports + 1)
+          bench_error($sformatf("%s: %0d releases due in slice %0d, not %0d", what, model.pending_releases(b), b,
+                                with_ports + 1));
+        for (int j = 0; j <= count; j++) read_record(source, 4 * (220 + j) + b);
+        wait_all_sent();
+        wait_reads();
+
+        // the entries drain, and every release with ports gives exactly its copies
+        hold_return[64 * b + held[b]] = 1'b0;
+        wait_releases(b, 300, what);
+        settle();
+      end
+      for (int b = 0; b < 4; b++)
+        for (int j = 0; j < 5; j++) read_record(b, 4 * (220 + j) + b);
       finish_checks();
     endtask
 
@@ -2322,8 +2610,10 @@ package mre_bench_pkg;
           "reset": test_reset();
           "config": test_config();
           "order": test_order();
+          "age_order": test_age_order();
           "credit": test_credit();
           "entries": test_entries();
+          "empty_release": test_empty_release();
           "owed": test_owed();
           "queue": test_queue();
           "barrier": test_barrier();
