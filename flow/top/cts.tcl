@@ -224,7 +224,7 @@ foreach pin $registers {
 }
 lappend lines [format "largest slew at a register clock pin at TT: %.1f ps" $slew]
 # Returned credits open the clock gate of the up_ output, late in the cycle.
-set credit_gate [get_pins u_up_output.u_gate.u_icg/ENA]
+set credit_gate [get_pins u_up.u_gate.u_icg/ENA]
 lappend lines [format "credit_up clock gate enable: worst setup slack %.1f ps at SS" \
   [get_property [lindex [find_timing_paths -to $credit_gate -scenes ss] 0] slack]]
 lappend lines [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps after the tree and repair" \
