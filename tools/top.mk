@@ -59,12 +59,13 @@ $(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/scan_
 # Top back end: clock tree, routing and finish on the routed slice's views, each
 # a laypnr run of its own. Every stage reads the slice's views and its measured
 # insertion, so a new slice runs them all again.
-.PHONY: top-cts top-route top-finish top-gds top-views
+.PHONY: top-cts top-route top-eco top-finish top-gds top-views
 
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb $(TOP_DIR)/reports/congestion.txt
+top-eco: $(TOP_DIR)/eco.odb
 top-finish: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/layout.png
 top-views: $(TOP_VIEWS_DIR)/mre_top.lef
@@ -97,8 +98,10 @@ $(eval $(call top_back_stage,route,route,$(TOP_DIR)/cts.odb,$(TOP_DIR)/cts.diges
 $(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/route.odb
 	sed -n '/GRT-0096/,/GRT-0014/p' $(TOP_DIR)/logs/route.log > $@
 
-# Fill, checks and the final database, DEF, netlist and SPEF
-$(eval $(call top_back_stage,finish,final,$(TOP_DIR)/route.odb,$(TOP_DIR)/route.digest))
+# Hold ECO on the routed database, then fill, checks and the final database,
+# DEF, netlist and SPEF
+$(eval $(call top_back_stage,eco,eco,$(TOP_DIR)/route.odb,$(TOP_DIR)/route.digest))
+$(eval $(call top_back_stage,finish,final,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco.digest))
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
 # GDS with the four slices' GDS, the kit's cell layouts and the empty macros
