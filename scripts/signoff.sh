@@ -24,9 +24,12 @@ step() {
 step slice signoff run signoff/mre_slice.toml -j 4
 step top signoff run signoff/mre_top.toml -j 4
 
-step scan-shift-slice make scan-shift-slice
-step scan-shift-top make scan-shift-top
-step xcheck make xcheck
+# own simulations of the routed netlists
+routed="SCAN_SLICE_NETLIST=build/mre_slice/final.v SCAN_TOP_NETLIST=build/mre_top/final.v"
+routed="$routed XCHECK_SLICE_NETLIST=build/mre_slice/final.v XCHECK_TOP_NETLIST=build/mre_top/final.v"
+step scan-shift-slice make scan-shift-slice $routed
+step scan-shift-top make scan-shift-top $routed
+step xcheck make xcheck $routed
 step floorplan-check make floorplan-check
 step targets make -k targets
 
