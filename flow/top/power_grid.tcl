@@ -20,6 +20,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+
+# The margin rows under and over the slices are fed by a pair of M6 straps of
+# their own, 162 um apart, which the M5 straps between the slices' pins join.
+# Fed from the channels alone, the rails under the outer slices dropped 2.5%.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.504 -pitch 162.0 -offset 0.6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # The mesh has a pair of 1.6 um straps every 10 um on M8 and M9, so that every

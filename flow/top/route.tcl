@@ -55,23 +55,55 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # Supply shapes in the margin rows. An M5 strap that runs up to the die's
 # ports or the slices' pins, which lie on M5 every 96 nm, leaves the pins
 # beside it only vias from M6, which land in the slice's metal or past the die.
-# Under the slices the M4 and M5 shapes and the vias from M2 to M6 go, and
-# beside the other ports they stop two rows short of the die's edge. The rails
-# still feed these rows from the column and the channels. M5 straps that run
-# past the die, out to the edge of its border rails, are cut back to it, while
-# the via stacks on those rails stay whole, as in the slice.
+# Near the slices' pins the M4 and M5 shapes and the vias from M2 to M6 go, and
+# beside the other ports they stop two rows short of the die's edge. The M5
+# straps left between the pins join the rails to the margin's M6 straps. M5
+# straps that run past the die, out to the edge of its border rails, are cut
+# back to it, while the via stacks on those rails stay whole, as in the slice.
 set block [block]
 set die [$block getDieArea]
 set keep_out {}
+set reach [ord::microns_to_dbu 0.3]
+
+# Under and over each slice only the stretches in reach of its M5 pins are
+# kept clear, merged where they meet.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mre_slice"} {
     continue
   }
   set box [$inst getBBox]
-  lappend keep_out [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] \
-    [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  foreach edge {south north} {
+    set spans {}
+    foreach iterm [$inst getITerms] {
+      set pin [$iterm getBBox]
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {($edge eq "south" && [$pin yMin] == [$box yMin]) || ($edge eq "north" && [$pin yMax] == [$box yMax])} {
+        lappend spans [list [expr {[$pin xMin] - $reach}] [expr {[$pin xMax] + $reach}]]
+      }
+    }
+    if {$edge eq "south"} {
+      set y1 [$die yMin]
+      set y2 [$box yMin]
+    } else {
+      set y1 [$box yMax]
+      set y2 [$die yMax]
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {[llength $merged] && $x1 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+      } else {
+        lappend merged [list $x1 $x2]
+      }
+    }
+    foreach span $merged {
+      lappend keep_out [list [lindex $span 0] $y1 [lindex $span 1] $y2]
+    }
+  }
 }
-set reach [ord::microns_to_dbu 0.3]
 set band [ord::microns_to_dbu 0.54]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -104,6 +136,7 @@ proc supply_level {box} {
 
 set removed 0
 set cut 0
+set stack_spare [ord::microns_to_dbu 0.1]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -115,9 +148,17 @@ foreach net_name {VDD VSS} {
       set top [expr {min([$box yMax], [$die yMax])}]
       set clear 1
       if {$level > 2} {
+        # A stack's vias and patches differ a little in width, so below M5
+        # they are judged by their centre, and a stack goes whole or stays.
+        set left [$box xMin]
+        set right [$box xMax]
+        if {$level != 5} {
+          set left [expr {([$box xMin] + [$box xMax]) / 2 - $stack_spare}]
+          set right [expr {$left + 2 * $stack_spare}]
+        }
         foreach area $keep_out {
           lassign $area x1 y1 x2 y2
-          if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || $top <= $y1 || $bottom >= $y2} {
+          if {$right <= $x1 || $left >= $x2 || $top <= $y1 || $bottom >= $y2} {
             continue
           }
           set clear 0
