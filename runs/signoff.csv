@@ -1,0 +1,21 @@
+name,figure,value
+mre_slice,bench_busy_end_ns,4785
+mre_slice,bench_busy_start_ns,1676.25
+mre_slice,bench_copy_rate_pct,100
+mre_slice,bench_header_latency_cycles,5
+mre_slice,bench_idle_end_ns,6805
+mre_slice,bench_idle_start_ns,4785
+mre_slice,bench_token_latency_cycles,9
+mre_slice,bench_token_rate_pct,100
+mre_slice,cell_area_um2,4207.93
+mre_slice,core_area_um2,12933
+mre_slice,die_area_um2,13982.8
+mre_slice,excepted_endpoints,0
+mre_slice,exceptions,1
+mre_slice,hold_slack_ns,0.008892
+mre_slice,period_ns,1.25
+mre_slice,power_mw,18.8769
+mre_slice,setup_slack_ns,0.072491
+mre_slice,synth_cells,22305
+mre_slice,timed_endpoints,29424
+mre_slice,wire_length_um,216116
