@@ -9,13 +9,14 @@ the clock and power plans, and the design's own hazards), recomputed its
 budgets, and reported only faults that they could show with a failing case.
 The plan was then changed as the table says. R16 came up later, while the
 interface specification was written, and R17 while the partition budgets were
-derived. Both are kept in the same form. Work that
-changes the architecture is reviewed in the same way.
+derived. R18 to R20 come from a second reading of the plan by other
+engineers, which also found the case of R16 again. All are kept in the same
+form. Work that changes the architecture is reviewed in the same way.
 
 The last column names the testbench run (by its plusarg), the Murphi model
 (``make model``) or the flow run that covers each finding, and its result.
 The testbench results are from the sign-off command's bench check, in which
-all twelve runs pass. An entry marked planned has not been run yet.
+all fifteen runs pass. An entry marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,9 @@ all twelve runs pass. An entry marked planned has not been run yet.
        at most 64 arrivals, and the record stores the group. An ``OWED_UP``
        record keeps the parent port in its count field while owed. The two
        owed states are states of the record.
-     - ``+test=owed``, barrier protocol model; both pass
+     - ``+test=owed``, ``+test=simultaneous`` (four interior completions on
+       one edge with one ``up_`` credit or none), barrier protocol model; all
+       pass
    * - R17
      - serious
      - Every slice offers a token every cycle. A token spends its ``tok_``
@@ -188,3 +191,40 @@ all twelve runs pass. An entry marked planned has not been run yet.
        configuration and releases, which need no full rate, and keep four.
      - ``+test=workload`` (``token_rate_pct`` 69.5 before the change, 100
        after); passes
+   * - R18
+     - serious
+     - Two entries are free and a header leaves the queue. Two releases wait
+       in the ``rel_`` FIFO and load on consecutive cycles while the header
+       is in the address and read stages, so the header reaches the load
+       stage with no free entry.
+     - A header that loads has priority over a release, and a release loads
+       only while the free entries outnumber the headers in the address
+       stage. The design already did this.
+     - ``+test=release_race`` (the header's send time swept over 17 cycles
+       around two back-to-back releases, with two entries free); passes, and
+       fails on a copy whose lookup ignores headers in flight
+   * - R19
+     - serious
+     - Switch A is the parent of B and its entries wait for credit towards
+       B. B's ``credit_up`` runs out, and a configuration read in B then
+       waits for ``up_``. The decoder stops, the ``cfg_`` FIFO fills, and
+       the next configuration packet blocks the slice queue that also takes
+       A's traffic, so neither switch can go on.
+     - Read responses wait in four response slots. A read that finds them
+       full is dropped and counted, and ``ERROR_READ`` returns the count, so
+       the decoder never waits for ``credit_up``.
+     - ``+test=readback`` (reads flood every slice with ``credit_up``
+       withheld), passes and fails on the previous decoder; barrier
+       protocol model with read-back, passes, and its variant whose decoder
+       waits for ``up_`` deadlocks
+   * - R20
+     - serious
+     - ``credit_return`` arrives 740 ps into the cycle and must also open the
+       clock gate of its own register through a 64-input OR. With the gate
+       near the clock root the enable has 180 to 255 ps, which only a
+       propagated clock shows.
+     - None needed. The tree stage reports the slack at these gates' enables
+       with the clock propagated, and sign-off times them as setup checks.
+     - tree stages of run 006: +52.4 ps at SS for the slice's two credit
+       gates and +114.6 ps for the top's ``credit_up`` gate; sign-off timing
+       passes at SS in both whole runs
