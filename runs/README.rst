@@ -16,9 +16,18 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 003   slice, routed, sign-off    5a0ce84        +80.2      0        +9.0     0          26      87.2 x 159.8 um
 004   slice, gate simulation     5a0ce84        -          -        -        -          -       -
 005   top, routed, sign-off      de7434a        +61.2      0        +5.7     0          1,153   496.6 x 164.2 um
+006   slice, routed, sign-off    d8ca0dc        +72.5      0        +8.9     0          0       87.5 x 159.8 um
+007   top, routed, sign-off      d8ca0dc        +49.7      0        +10.8    0          0       498.7 x 164.2 um
+007   top, margin feed, partial  62d50b1        +51.4      0        +9.5     0          -       498.7 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
 Run 003's DRC count is the sign-off deck's markers in rules that stock blocks
 do not break (24 of ``M4.W.2`` and 2 of ``V0.M1.AUX.3``), over 36 of the
 die's 144 windows.
+Run 006's slice and run 007's first top row are whole sign-off runs with
+``--record``; the slice's ends in SIGNOFF PASS. Their DRC counts are markers
+in judged rules over 36 of the slice's 144 windows and 170 of the top's 850.
+Run 007's second row is a partial run of the rebuilt top (grid, routing,
+slack, electrical, power and IR, then DRC and LVS). ``signoff.csv`` holds the
+figures that the sign-off command wrote in the ``--record`` runs.
