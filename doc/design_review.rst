@@ -225,6 +225,6 @@ all fifteen runs pass. An entry marked planned has not been run yet.
        propagated clock shows.
      - None needed. The tree stage reports the slack at these gates' enables
        with the clock propagated, and sign-off times them as setup checks.
-     - tree stages of run 006: +52.4 ps at SS for the slice's two credit
-       gates and +114.6 ps for the top's ``credit_up`` gate; sign-off timing
-       passes at SS in both whole runs
+     - tree stages: +52.4 ps at SS for the slice's two credit gates (run
+       006) and +100.5 ps for the top's ``credit_up`` gate (run 007);
+       sign-off timing passes at SS at both levels

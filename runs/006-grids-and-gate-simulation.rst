@@ -105,6 +105,20 @@ of the credit registers, whose enables follow ``credit_return`` late in the
 cycle, keep +52.4 ps of setup slack at SS after the tree, and the 128 read
 register bits +248.0 ps after routing.
 
+Second whole run
+----------------
+
+With the new tests and the pending list brought up to date, the second whole
+run of the same layout (``--record``, commit ``d8ca0dc``) ended in::
+
+    SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +72.5 ps and hold +8.9 ps as above, a static drop of
+0.24% (1.67 mV, at the queue's register file), 18.9 mW with the macros'
+16.2 mW, line and branch coverage of the slice's RTL at 100%, mutants 28 of
+30 and 19 of 20, and 28,215 placed cells at 56.8% of the core. The timing
+audits of the constraints took most of its 83 minutes.
+
 Not checked
 -----------
 

@@ -74,7 +74,7 @@ static drop, worst rail            2.46%        1.26%
 setup WNS at SS (func)             +49.7 ps     +51.4 ps
 hold WNS at FF                     +10.8 ps     +9.5 ps
 grid, routing, electrical, power   pass         pass
-DRC and LVS                        DRC_OLD      DRC_NEW
+DRC and LVS                        pass         pass
 ================================== ============ ============
 
 Not checked
