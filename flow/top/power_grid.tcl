@@ -19,7 +19,34 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+
+# Sign-off draws each slice's whole current from its M5 supply pins at the
+# slice's middle row. Those pins are 0.12 um wide, about 3.9 ohm per um, so
+# each net needs vias within a few tenths of a micron of that row: with the
+# nearest M6 strap 3.8 um away, the slices' supply read 3.9% of drop. The M6
+# pairs therefore have their two straps 0.1 um apart, one pair is centred on
+# that row, and a second pair in the other order stands 0.2 um outside it
+# (pdngen drops it at 0.1 um).
+set slice_rows {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "mre_slice"} {
+    set box [$inst getBBox]
+    lappend slice_rows [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set middle [lindex $slice_rows 0]
+if {[llength [lsort -unique -real $slice_rows]] != 1} {
+  error "the slices' middle rows differ: $slice_rows"
+}
+set m6_width 0.288
+set m6_spacing 0.1
+set m6_pitch 10.8
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset [expr {fmod($middle - ($m6_width + $m6_spacing) / 2, $m6_pitch)}]
+set outer_gap 0.2
+set outer_spacing [expr {2 * $m6_width + $m6_spacing + 2 * $outer_gap}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $outer_spacing -pitch 1000.0 \
+  -offset [expr {$middle - ($outer_spacing + $m6_width) / 2}] -starts_with GROUND
 
 # The margin rows under and over the slices are fed by a pair of M6 straps of
 # their own, 162 um apart, which the M5 straps between the slices' pins join.
@@ -28,10 +55,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.504 -pitch 162.0 -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # The mesh has a pair of 1.6 um straps every 10 um on M8 and M9, so that every
-# bump of either rail lands on a strap of its own net.
+# bump of either rail lands on a strap of its own net. The M8 pairs are
+# centred on the slices' middle row as well, 1.2 um apart, because the deck
+# wants 1 um between long M8 edges.
 set mesh_pitch 10.0
 set mesh_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+set mesh_spacing 1.2
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {fmod($middle - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 
 # pdngen packs the cuts of V6 to V8 closer than the deck's spacing, so their
