@@ -87,7 +87,7 @@ Ports                                          Functional (1.25 ns)      Shift (
 Placement
 ---------
 
-The block is a rectangle of 496.6 x 164.2 um, from the floorplan of the top
+The block is a rectangle of 498.7 x 164.2 um, from the floorplan of the top
 built on the routed slice's views. Descriptor and credit ports, ``clk``, ``rst_n``,
 ``scan_en`` and the scan chains are on the south edge, and ``copy_`` and
 ``up_`` on the north edge. The bits of slice ``k`` lie over that slice, and
@@ -100,9 +100,9 @@ Partition            Orientation x range (um)      Size (um)
 ==================== =========== ================= ===============
 ``u_slice0``         R0          0 to 87.5         87.5 x 159.8
 ``u_slice1``         R0          97.6 to 185.1     87.5 x 159.8
-top column                       195.2 to 301.6    106.5 x 164.2
-``u_slice2``         MY          311.7 to 399.1    87.5 x 159.8
-``u_slice3``         MY          409.2 to 496.6    87.5 x 159.8
+top column                       195.2 to 303.6    108.5 x 164.2
+``u_slice2``         MY          313.7 to 401.2    87.5 x 159.8
+``u_slice3``         MY          411.2 to 498.7    87.5 x 159.8
 ==================== =========== ================= ===============
 
 The four slices are instances of one hardened ``mre_slice``. The two on the

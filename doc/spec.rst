@@ -510,13 +510,13 @@ Partition            Orientation x range (um)      Size (um)
 ==================== =========== ================= ===============
 ``u_slice0``         R0          0 to 87.5         87.5 x 159.8
 ``u_slice1``         R0          97.6 to 185.1     87.5 x 159.8
-top column                       195.2 to 301.6    106.5 x 164.2
-``u_slice2``         MY          311.7 to 399.1    87.5 x 159.8
-``u_slice3``         MY          409.2 to 496.6    87.5 x 159.8
+top column                       195.2 to 303.6    108.5 x 164.2
+``u_slice2``         MY          313.7 to 401.2    87.5 x 159.8
+``u_slice3``         MY          411.2 to 498.7    87.5 x 159.8
 ==================== =========== ================= ===============
 
-The die is 496.6 x 164.2 um, a ratio of 3.03 to 1, with channels of 10.0 to
-10.4 um. The column is 106.5 um wide at 47% utilisation. Descriptor and
+The die is 498.7 x 164.2 um, a ratio of 3.04 to 1, with channels of 10.0 to
+10.2 um, and the column is 108.5 um wide (run 009). Descriptor and
 credit pins are on the south edge and ``copy_`` and ``up_`` on the north.
 The bits of each slice lie over that slice.
 
@@ -530,6 +530,15 @@ length, and the kit's rules limit an M4 shape to 480 nm across. The M5 straps
 cross the macros' M4 power pins and serve as the power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
 straps that land on the slices' M5 pins, and builds an M8 and M9 mesh fed from
 bumps at a 50 um pitch for each rail, about 9 x 3 bumps per rail over the die.
+
+The top's M6 straps run in VDD and VSS pairs 0.1 um apart every 10.8 um, and
+its M8 straps in pairs 1.2 um apart every 10 um. One M6 pair and one M8 pair
+are centred on the slices' middle row, with a second M6 pair in the other
+order around the first. Sign-off draws a slice's whole current from its M5
+pins at that row, and a 0.12 um pin adds about 3.9 ohm for every micron
+between that row and the nearest via, so both nets need vias within a few
+tenths of a micron of it. With the plain alternating straps of run 008 the
+slices' supply read 3.9% of drop.
 
 The current of a slice flows through the grid of the top first, so the drops
 of the two levels add, and the 3% static limit is shared out. The slice gets

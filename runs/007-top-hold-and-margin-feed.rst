@@ -84,3 +84,6 @@ The rebuilt top has not had a whole sign-off run, so its gate simulation,
 mutants, equivalence, crossings, timing audits and levels check rest on the
 run before the change, which had the same netlist apart from the grid and
 its hold cells. The slices are timed at the top by their views, not flat.
+
+Run 008 later found that neither analysis of the static drop above counted
+the slices' current, so both figures hold for the top's own cells only.
