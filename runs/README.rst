@@ -19,6 +19,8 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 006   slice, routed, sign-off    d8ca0dc        +72.5      0        +8.9     0          0       87.5 x 159.8 um
 007   top, routed, sign-off      d8ca0dc        +49.7      0        +10.8    0          0       498.7 x 164.2 um
 007   top, margin feed, partial  62d50b1        +51.4      0        +9.5     0          -       498.7 x 164.2 um
+008   top, routed, sign-off      68a3134        +51.4      0        +9.5     0          0       498.7 x 164.2 um
+009   top, routed, sign-off      364a831        +51.6      0        +6.6     0          0       498.7 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -29,5 +31,7 @@ Run 006's slice and run 007's first top row are whole sign-off runs with
 ``--record``; the slice's ends in SIGNOFF PASS. Their DRC counts are markers
 in judged rules over 36 of the slice's 144 windows and 170 of the top's 850.
 Run 007's second row is a partial run of the rebuilt top (grid, routing,
-slack, electrical, power and IR, then DRC and LVS). ``signoff.csv`` holds the
+slack, electrical, power and IR, then DRC and LVS), which counted none of the
+slices' current in the static drop. Run 008 is the whole run of that layout,
+and run 009 the top's first whole run to end in SIGNOFF PASS. ``signoff.csv`` holds the
 figures that the sign-off command wrote in the ``--record`` runs.

@@ -27,15 +27,15 @@ mre_top,bench_idle_end_ns,6805
 mre_top,bench_idle_start_ns,4785
 mre_top,bench_token_latency_cycles,9
 mre_top,bench_token_rate_pct,100
-mre_top,cell_area_um2,5213.72
+mre_top,cell_area_um2,5256.64
 mre_top,core_area_um2,81865
 mre_top,die_area_um2,81865
 mre_top,excepted_endpoints,0
 mre_top,exceptions,1
-mre_top,hold_slack_ns,0.009493
+mre_top,hold_slack_ns,0.006644
 mre_top,period_ns,1.25
-mre_top,power_mw,91.8183
-mre_top,setup_slack_ns,0.051378
+mre_top,power_mw,91.8158
+mre_top,setup_slack_ns,0.051583
 mre_top,synth_cells,24847
 mre_top,timed_endpoints,41200
-mre_top,wire_length_um,456283
+mre_top,wire_length_um,457202
