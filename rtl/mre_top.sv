@@ -71,24 +71,57 @@ module mre_top
   logic [COPY_WIDTH-1:0] response_payload;
   logic response_taken;
 
+  // reset distribution
+  logic reset_port_n;
+  logic [SLICES-1:0] slice_reset_n;
+  logic [BANKS-1:0] bank_reset_n;
+  logic switch_reset_n;
+  logic decoder_reset_n;
+  logic up_reset_n;
+  logic [SLICES-1:0] slice_desc_ready;
+  logic [SLICES-1:0] slice_copy_valid;
+  logic unit_up_valid;
+
   // The top's own chains are stitched after placement.
   logic unused_scan_in;
 
   assign scan_out[35:32] = '0;
   assign unused_scan_in = ^scan_in[35:32];
 
+  // Every unit takes its reset two edges after rst_n and leaves it on the same
+  // edge. The second register of each slice stands beside its rst_n pin, which
+  // leaves the slice's own reset tree the whole cycle.
+  always_ff @(posedge clk) begin
+    reset_port_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    slice_reset_n <= {SLICES{reset_port_n}};
+    bank_reset_n <= {BANKS{reset_port_n}};
+    switch_reset_n <= reset_port_n;
+    decoder_reset_n <= reset_port_n;
+    up_reset_n <= reset_port_n;
+  end
+
+  // The port handshakes are low from the edge after rst_n is first sampled low,
+  // while the units still run, until the units leave reset, as a plain
+  // synchronous reset would leave them.
+  assign desc_ready = slice_desc_ready & slice_reset_n & {SLICES{reset_port_n}};
+  assign copy_valid = slice_copy_valid & slice_reset_n & {SLICES{reset_port_n}};
+  assign up_valid = unit_up_valid & up_reset_n & reset_port_n;
+
   // slices
   mre_slice u_slice0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(scan_out[7:0]),
     .desc_valid(desc_valid[0]),
     .desc_data(desc_data[63:0]),
-    .desc_ready(desc_ready[0]),
+    .desc_ready(slice_desc_ready[0]),
     .credit_return(credit_return[63:0]),
-    .copy_valid(copy_valid[0]),
+    .copy_valid(slice_copy_valid[0]),
     .copy_data(copy_data[69:0]),
     .tok_valid(tok_valid[0]),
     .tok_data(tok_data[0]),
@@ -110,15 +143,15 @@ module mre_top
 
   mre_slice u_slice1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(scan_out[15:8]),
     .desc_valid(desc_valid[1]),
     .desc_data(desc_data[127:64]),
-    .desc_ready(desc_ready[1]),
+    .desc_ready(slice_desc_ready[1]),
     .credit_return(credit_return[127:64]),
-    .copy_valid(copy_valid[1]),
+    .copy_valid(slice_copy_valid[1]),
     .copy_data(copy_data[139:70]),
     .tok_valid(tok_valid[1]),
     .tok_data(tok_data[1]),
@@ -140,15 +173,15 @@ module mre_top
 
   mre_slice u_slice2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(scan_out[23:16]),
     .desc_valid(desc_valid[2]),
     .desc_data(desc_data[191:128]),
-    .desc_ready(desc_ready[2]),
+    .desc_ready(slice_desc_ready[2]),
     .credit_return(credit_return[191:128]),
-    .copy_valid(copy_valid[2]),
+    .copy_valid(slice_copy_valid[2]),
     .copy_data(copy_data[209:140]),
     .tok_valid(tok_valid[2]),
     .tok_data(tok_data[2]),
@@ -170,15 +203,15 @@ module mre_top
 
   mre_slice u_slice3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(scan_out[31:24]),
     .desc_valid(desc_valid[3]),
     .desc_data(desc_data[255:192]),
-    .desc_ready(desc_ready[3]),
+    .desc_ready(slice_desc_ready[3]),
     .credit_return(credit_return[255:192]),
-    .copy_valid(copy_valid[3]),
+    .copy_valid(slice_copy_valid[3]),
     .copy_data(copy_data[279:210]),
     .tok_valid(tok_valid[3]),
     .tok_data(tok_data[3]),
@@ -203,7 +236,7 @@ module mre_top
 
   mre_token_switch u_switch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(switch_reset_n),
     .scan_en(scan_en),
     .tok_valid(tok_valid),
     .tok_data(tok_data),
@@ -219,7 +252,7 @@ module mre_top
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     mre_barrier_bank u_bank (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(bank_reset_n[b]),
       .scan_en(scan_en),
       .sweep_done(sweep_done[b]),
       .token_valid(switch_valid[b]),
@@ -249,7 +282,7 @@ module mre_top
   // configuration decoder
   mre_config_decoder u_decoder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(decoder_reset_n),
     .scan_en(scan_en),
     .sweep_done(all_swept),
     .cfg_valid(cfg_valid),
@@ -278,7 +311,7 @@ module mre_top
   // up_ output
   mre_up_output u_up (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(up_reset_n),
     .scan_en(scan_en),
     .credit_up(credit_up),
     .credit_available(up_credit_available),
@@ -290,7 +323,7 @@ module mre_top
     .response_request(response_request),
     .response_payload(response_payload),
     .response_taken(response_taken),
-    .up_valid(up_valid),
+    .up_valid(unit_up_valid),
     .up_data(up_data)
   );
 

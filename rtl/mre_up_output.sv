@@ -178,9 +178,9 @@ module mre_up_output
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_send))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_send))
     else $error("two banks send on up_ in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_send & ~grant_qq[BANKS-1:0]) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_send & ~grant_qq[BANKS-1:0]) == '0)
     else $error("a bank sends on up_ without a grant");
 
 endmodule
