@@ -80,6 +80,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/targets.mk
 -include models/model.mk
+include eco/prune.mk
 
 # README pictures, drawn at twice the size and scaled down so that cells show
 pictures: $(SLICE_DIR)/detail_place.odb build/mre_top/detail_place.odb
