@@ -1,3 +1,57 @@
+--- a/designs/mre_slice.json
++++ b/designs/mre_slice.json
+@@ -61,17 +61,17 @@
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+     "plusargs": [
+-      "+test=workload",
++      "+test=workload +prune",
+       "+test=header_latency",
+       "+test=token_latency",
+       "+test=reset",
+-      "+test=config,readback",
+-      "+test=order,age_order",
+-      "+test=credit",
+-      "+test=entries,release_race",
++      "+test=config,readback,prune_readback",
++      "+test=order,age_order,prune_toggle",
++      "+test=credit,prune_edge_ports",
++      "+test=entries,release_race,prune_only_port",
+       "+test=owed,simultaneous",
+-      "+test=queue",
+-      "+test=barrier,empty_release",
++      "+test=queue,prune_broadcast",
++      "+test=barrier,empty_release,prune_barrier",
+       "+test=random +seed=1"
+     ]
+   },
+--- a/designs/mre_top.json
++++ b/designs/mre_top.json
+@@ -62,17 +62,17 @@
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+     "plusargs": [
+-      "+test=workload",
++      "+test=workload +prune",
+       "+test=header_latency",
+       "+test=token_latency",
+       "+test=reset",
+-      "+test=config,readback",
+-      "+test=order,age_order",
+-      "+test=credit",
+-      "+test=entries,release_race",
++      "+test=config,readback,prune_readback",
++      "+test=order,age_order,prune_toggle",
++      "+test=credit,prune_edge_ports",
++      "+test=entries,release_race,prune_only_port",
+       "+test=owed,simultaneous",
+-      "+test=queue",
+-      "+test=barrier,empty_release",
++      "+test=queue,prune_broadcast",
++      "+test=barrier,empty_release,prune_barrier",
+       "+test=random +seed=1"
+     ]
+   },
 --- a/rtl/mre_slice_entries.sv
 +++ b/rtl/mre_slice_entries.sv
 @@ -2,7 +2,9 @@
@@ -64,3 +118,332 @@
        up_blocked = 1'b0;
        next_id = 0;
        dropped_reads = 0;
+--- a/tb/mre_tb.sv
++++ b/tb/mre_tb.sv
+@@ -64,6 +64,8 @@
+     int token_epochs[16];
+     int token_sent[4] = '{0, 0, 0, 0};
+     int token_limit = 0;
++    bit prune_traffic = 1'b0;
++    bit [63:0] group_bitmap[int];
+ 
+     // crossbar side of the copies
+     int credit_view[256];
+@@ -192,9 +194,13 @@
+       endcase
+     endfunction
+ 
++    // With +prune, three headers in four arrive at the port that their group has in their slice.
+     function bit [63:0] new_header(int slice, int group);
++      int port = slice_port(slice);
+       serial++;
+-      return make_header(slice_port(slice), group, {6'(random64()), 41'(serial)});
++      if (prune_traffic && group_bitmap.exists(group) && chance(75))
++        for (int p = 16 * slice; p < 16 * slice + 16; p++) if (group_bitmap[group][p]) port = p;
++      return make_header(port, group, {6'(random64()), 41'(serial)});
+     endfunction
+ 
+     function void cycle();
+@@ -666,8 +672,15 @@
+       up_return_min = 1;
+       up_return_max = 3;
+ 
++      // with +prune, pruned groups of one port in each slice
+       for (int g = 0; g < 32; g++) begin
+-        write_group(g % SLICES, 100 + g, plain_entry(random_ports(4)));
++        bit [63:0] bitmap = random_ports(4);
++        if (prune_traffic) begin
++          bitmap = '0;
++          for (int k = 0; k < SLICES; k++) bitmap[slice_port(k)] = 1'b1;
++          group_bitmap[100 + g] = bitmap;
++        end
++        write_group(g % SLICES, 100 + g, prune_traffic ? pruned_entry(bitmap) : plain_entry(bitmap));
+         header_groups.push_back(100 + g);
+       end
+       for (int j = 0; j < 16; j++) begin
+@@ -2580,10 +2593,272 @@
+       finish_checks();
+     endtask
+ 
++    // source pruning
++
++    function bit [127:0] pruned_entry(bit [63:0] bitmap, bit prune = 1'b1);
++      return make_entry(bitmap, random_below(PORTS), ROLE_DISABLED, random_below(BARRIERS), 1'b1, prune);
++    endfunction
++
++    // A header that arrives at the given port, through the slice that owns it.
++    function void send_header_from(int port, int group);
++      serial++;
++      send(port / 16, make_header(port, group, {6'(random64()), 41'(serial)}));
++    endfunction
++
++    function longint slice_copies(int slice);
++      longint total = 0;
++      for (int p = 0; p < PORTS; p++) total += copies_to[64 * slice + p];
++      return total;
++    endfunction
++
++    // Word 2 holds the prune bit. Reading it back from every slice fences the write, so every later
++    // header sees the new entry.
++    task write_group_fenced(int slice, int group, bit [127:0] entry);
++      write_group(slice, group, entry);
++      for (int s = 0; s < SLICES; s++) read_group(slice, group, 2, s);
++      settle();
++    endtask
++
++    // One header from one port, alone, and the copies its slice gives to that port and in all.
++    task expect_copies(int port, int group, int own, int total, string what);
++      int k = port / 16;
++      longint own_before = copies_to[64 * k + port];
++      longint total_before = slice_copies(k);
++      send_header_from(port, group);
++      settle();
++      if (copies_to[64 * k + port] - own_before != own || slice_copies(k) - total_before != total)
++        bench_error($sformatf("%s: header from port %0d to group %0d gave %0d copies, %0d to its own port, not %0d and %0d",
++                              what, port, group, slice_copies(k) - total_before, copies_to[64 * k + port] - own_before,
++                              total, own));
++    endtask
++
++    // the prune bit set and cleared again on one group, with headers from members and others
++    task test_prune_toggle();
++      int group = 130;
++      bit [63:0] bitmap = random_ports(6);
++      int members[$];
++      start();
++      for (int p = 0; p < PORTS; p++) if (bitmap[p]) members.push_back(p);
++      for (int round = 0; round < 6; round++) begin
++        bit prune = (round % 2 == 0);
++        string what = $sformatf("round %0d, prune %0d", round, prune);
++        write_group_fenced(round % SLICES, group, pruned_entry(bitmap, prune));
++        foreach (members[i]) expect_copies(members[i], group, prune ? 0 : 1, prune ? 5 : 6, what);
++        expect_copies(random_port(bitmap), group, 0, 6, what);
++
++        // every member at once, while the next write waits behind them
++        foreach (members[i]) send_header_from(members[i], group);
++        wait_all_sent();
++      end
++      settle();
++      finish_checks();
++    endtask
++
++    // The arriving port is the only port of the group: no copy, and no entry lost.
++    task test_prune_only_port();
++      int lone[4];
++      int held[4];
++      int other[4];
++      start();
++      for (int k = 0; k < SLICES; k++) begin
++        lone[k] = slice_port(k);
++        held[k] = random_port();
++        other[k] = random_port(64'd1 << held[k]);
++        write_group(k, 132 + k, pruned_entry(64'd1 << lone[k]));
++        write_group(k, 136 + k, pruned_entry((64'd1 << held[k]) | (64'd1 << other[k]), 1'b0));
++        read_group(k, 132 + k, 2, k);
++        read_group(k, 136 + k, 2, k);
++      end
++      settle();
++      for (int k = 0; k < SLICES; k++) expect_copies(lone[k], 132 + k, 0, 0, "alone");
++
++      // three times as many as there are entries, back to back
++      for (int k = 0; k < SLICES; k++) repeat (3 * ACTIVE_ENTRIES) send_header_from(lone[k], 132 + k);
++      wait_all_sent();
++      settle();
++      for (int k = 0; k < SLICES; k++)
++        if (copies_to[64 * k + lone[k]] != 0)
++          bench_error($sformatf("slice %0d sent %0d copies to port %0d, the only port of its pruned group", k,
++                                copies_to[64 * k + lone[k]], lone[k]));
++
++      // With the held output's returns stopped, every entry but the kept one takes a header, while
++      // pruned headers with nothing left come between them.
++      for (int k = 0; k < SLICES; k++) begin
++        hold_return[64 * k + held[k]] = 1'b1;
++        for (int i = 0; i < CREDIT_DEPTH + ACTIVE_ENTRIES - 1; i++) begin
++          if (i % 3 == 0) send_header_from(lone[k], 132 + k);
++          send_header(k, 136 + k);
++        end
++      end
++      wait_all_sent();
++      run(60);
++      for (int k = 0; k < SLICES; k++) begin
++        if (copies_to[64 * k + other[k]] != CREDIT_DEPTH + ACTIVE_ENTRIES - 1 ||
++            outstanding[64 * k + held[k]] != CREDIT_DEPTH)
++          bench_error($sformatf("slice %0d: %0d headers loaded and %0d copies to the held port, not %0d and %0d", k,
++                                copies_to[64 * k + other[k]], outstanding[64 * k + held[k]],
++                                CREDIT_DEPTH + ACTIVE_ENTRIES - 1, CREDIT_DEPTH));
++        hold_return[64 * k + held[k]] = 1'b0;
++      end
++      settle();
++      finish_checks();
++    endtask
++
++    // arriving ports at the ends of the slices and of the predecode groups
++    task test_prune_edge_ports();
++      int arriving[8] = '{0, 7, 8, 15, 16, 47, 48, 63};
++      bit [63:0] bitmap = '0;
++      int size;
++      start();
++      foreach (arriving[i]) bitmap[arriving[i]] = 1'b1;
++      bitmap |= (64'd1 << 1) | (64'd1 << 14) | (64'd1 << 17) | (64'd1 << 31) | (64'd1 << 32) | (64'd1 << 62);
++      size = $countones(bitmap);
++      write_group(0, 140, pruned_entry(bitmap));
++      write_group(1, 141, pruned_entry(bitmap, 1'b0));
++      read_group(0, 140, 2, 3);
++      read_group(1, 141, 2, 2);
++      settle();
++      foreach (arriving[i]) begin
++        expect_copies(arriving[i], 140, 0, size - 1, "prune set");
++        expect_copies(arriving[i], 141, 1, size, "prune clear");
++      end
++      expect_copies(40, 140, 0, size, "port outside the group");
++      foreach (arriving[i]) send_header_from(arriving[i], 140);
++      settle();
++      finish_checks();
++    endtask
++
++    // A group of all 64 ports with the prune bit: every port sends, and every port hears all the others.
++    task test_prune_broadcast();
++      longint earlier[256];
++      start();
++      write_group(2, 150, pruned_entry('1));
++      for (int k = 0; k < SLICES; k++) read_group(2, 150, 2, k);
++      settle();
++      expect_copies(63, 150, 0, 63, "one header");
++      for (int i = 0; i < 256; i++) earlier[i] = copies_to[i];
++      for (int p = 0; p < PORTS; p++) send_header_from(p, 150);
++      wait_all_sent();
++      settle(4000);
++      // a slice's own 16 ports hear 15 of its headers, the others all 16
++      for (int i = 0; i < 256; i++) begin
++        int expected = (i % 64) / 16 == i / 64 ? 15 : 16;
++        if (copies_to[i] - earlier[i] != expected)
++          bench_error($sformatf("slice %0d port %0d took %0d copies of the broadcast, not %0d", i / 64, i % 64,
++                                copies_to[i] - earlier[i], expected));
++      end
++      finish_checks();
++    endtask
++
++    // Groups of barriers beside pruned groups, in the other bank at the same address. Tokens and
++    // releases find the prune bit too and ignore it.
++    task test_prune_barrier();
++      int root_barrier = 4 * 70 + 2;
++      int inner_barrier = 4 * 71 + 3;
++      int parent = 45;
++      int root_epoch = random_below(64);
++      int inner_epoch = random_below(64);
++      int senders[4];
++      bit [63:0] root_children = '0;
++      bit [63:0] inner_children = 64'd1 << parent;
++      bit [63:0] members = '0;
++      longint earlier[256];
++      start();
++      for (int k = 0; k < SLICES; k++) begin
++        senders[k] = slice_port(k);
++        root_children[senders[k]] = 1'b1;
++        members[senders[k]] = 1'b1;
++      end
++      inner_children |= random_ports(2, inner_children);
++      members |= random_ports(2, members);
++
++      // 190 and 192 hold barriers, 191 and 193 are plain, all four pruned
++      write_group(0, 190, make_entry(members, 0, ROLE_ROOT, root_barrier, 1'b1, 1'b1));
++      write_child(0, root_barrier, root_children);
++      write_record(0, root_barrier, make_record(0, 4, 190, root_epoch, STATE_COUNT));
++      write_group(1, 192, make_entry(members, parent, ROLE_INTERIOR, inner_barrier, 1'b1, 1'b1));
++      write_child(1, inner_barrier, inner_children);
++      write_record(1, inner_barrier, make_record(0, 2, 192, inner_epoch, STATE_COUNT));
++      write_group(2, 191, pruned_entry(members));
++      write_group(3, 193, pruned_entry(members));
++      for (int k = 0; k < SLICES; k++) begin
++        read_group(k, 190 + k, 2, k);
++        read_group(k, 190 + k, 2, (k + 1) % SLICES);
++      end
++      settle();
++
++      for (int round = 0; round < 4; round++) begin
++        // Every member port sends a token, and a header to the pruned neighbour in the same cycle.
++        for (int k = 0; k < SLICES; k++) begin
++          send(k, make_token(senders[k], 190, root_epoch, 41'(random64())));
++          send_header_from(senders[k], 191 + 2 * (round % 2));
++        end
++        for (int i = 0; i < 256; i++) earlier[i] = copies_to[i];
++        wait_releases(root_barrier & 3, 200, "root barrier beside a pruned group");
++        settle();
++        root_epoch = (root_epoch + 1) % 64;
++        // The release goes to every child, the token senders among them. The releasing slice also
++        // replicates its own sender's header, to the other senders.
++        for (int k = 0; k < SLICES; k++) begin
++          int index = 64 * (root_barrier & 3) + senders[k];
++          int expected = (k == (root_barrier & 3)) ? 1 : 2;
++          if (copies_to[index] - earlier[index] != expected)
++            bench_error($sformatf("round %0d: slice %0d gave port %0d %0d copies, not %0d", round, root_barrier & 3,
++                                  senders[k], copies_to[index] - earlier[index], expected));
++        end
++
++        // An interior barrier completes upward, and the release comes down at the parent port, which
++        // is also a child: it is replicated there all the same.
++        send(0, make_token(senders[0], 192, inner_epoch, 41'(random64())));
++        send_header_from(senders[0], 190);
++        send(2, make_token(senders[2], 192, inner_epoch, 41'(random64())));
++        send_header_from(senders[2], 193);
++        wait_tokens(200, "interior barrier beside a pruned group");
++        settle();
++        for (int i = 0; i < 256; i++) earlier[i] = copies_to[i];
++        send_release(parent, 192, inner_epoch);
++        send_header_from(parent, 191);
++        wait_releases(inner_barrier & 3, 200, "release at the parent port");
++        settle();
++        inner_epoch = (inner_epoch + 1) % 64;
++        if (copies_to[64 * (inner_barrier & 3) + parent] - earlier[64 * (inner_barrier & 3) + parent] != 1)
++          bench_error($sformatf("round %0d: the release gave its arriving port %0d %0d copies, not 1", round, parent,
++                                copies_to[64 * (inner_barrier & 3) + parent] - earlier[64 * (inner_barrier & 3) + parent]));
++      end
++      read_record(0, root_barrier);
++      read_record(1, inner_barrier);
++      finish_checks();
++    endtask
++
++    // The prune bit is stored and read back as written, and the value read back is the one in use.
++    task test_prune_readback();
++      bit [63:0] bitmap = random_ports(4);
++      int member;
++      start();
++      for (int p = 0; p < PORTS; p++) if (bitmap[p]) member = p;
++      for (int round = 0; round < 4; round++) begin
++        for (int g = 0; g < 4; g++) begin
++          bit prune = ((round + g) % 2 == 0);
++          bit valid = (g != 3);
++          write_group(g, 154 + g, make_entry(bitmap, random_below(PORTS), 2'(random_below(4)), random_below(BARRIERS),
++                                             valid, prune));
++        end
++        for (int g = 0; g < 4; g++) read_group_everywhere((g + round) % SLICES, 154 + g);
++        settle();
++        for (int g = 0; g < 3; g++) begin
++          bit prune = ((round + g) % 2 == 0);
++          expect_copies(member, 154 + g, prune ? 0 : 1, prune ? 3 : 4, $sformatf("round %0d", round));
++        end
++        expect_copies(member, 157, 0, 0, "entry not valid");
++      end
++      finish_checks();
++    endtask
++
+     task main();
+       void'($value$plusargs("test=%s", test_name));
+       void'($value$plusargs("seed=%d", seed));
+       trace = $test$plusargs("trace");
++      prune_traffic = $test$plusargs("prune");
+       random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+       if (random_state == 0) random_state = 64'h1;
+       // A run may name several tests, separated by commas, which follow each
+@@ -2621,6 +2896,12 @@
+           "simultaneous": test_simultaneous();
+           "release_race": test_release_race();
+           "readback": test_readback();
++          "prune_toggle": test_prune_toggle();
++          "prune_only_port": test_prune_only_port();
++          "prune_edge_ports": test_prune_edge_ports();
++          "prune_broadcast": test_prune_broadcast();
++          "prune_barrier": test_prune_barrier();
++          "prune_readback": test_prune_readback();
+           default: bench_error($sformatf("no test named %s", tests[t]));
+         endcase
+       end
