@@ -194,6 +194,40 @@ one credit for each. Its counter starts at ``UP_CREDIT_DEPTH`` (8) and each
 ``credit_up`` pulse returns one. The order among tokens of different banks and
 read-back responses is free.
 
+Source pruning (pruning revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection describes the source-pruning revision only. The base revision
+stores the prune bit and reads it back, but ignores it for replication.
+
+When a header finds its group entry valid with the prune bit (bit 83) set, its
+arriving port (descriptor bits [61:56]) is left out of the group's bitmap. The
+header is replicated to every other port of the group, and the port that sent
+it gets no copy. An arriving port that is not in the bitmap changes nothing.
+For example, a header from port 16 to a pruned group of ports 3, 16 and 40
+gives two copies, to ports 3 and 40.
+
+=================================================== ===========================================
+Case                                                Outcome
+=================================================== ===========================================
+The arriving port is the only port of the group     no copy, the header is dropped and holds no entry
+A pruned group of all 64 ports                      63 copies, every port but the arriving one
+A prune bit in an entry that is not valid           no copy, as for any entry that is not valid
+A barrier token to a group with the prune bit       handled as in the base, the bit plays no part
+A release descriptor to a group with the prune bit  handled as in the base, the bit plays no part
+A release replicated by a slice                     every port of the child bitmap, never pruned
+``GROUP_WRITE`` and ``GROUP_READ`` of bit 83        stored and read back as written
+=================================================== ===========================================
+
+A header left without ports is dropped like a header to a group with an empty
+bitmap. It may be given a replication entry for one cycle, which is then free
+again, so it never holds back later headers or releases. Releases have no
+arriving port: one that came down from the parent is replicated to every port
+of the child bitmap, even when that bitmap holds the parent port at which its
+descriptor arrived. A ``GROUP_WRITE`` changes the prune bit together with the
+rest of the entry, so a lookup uses the old bitmap and bit or the new ones,
+never a mix. The latency and rate figures are the same as in the base.
+
 Measured figures
 ----------------
 

@@ -600,11 +600,27 @@ script on the routed slice, within 150 gates, 8 flops and 300 moved cells,
 with macros, pins, power grid and clock tree frozen. The top is signed off
 again with the changed slice.
 
-The prune bit comes out of the macro with the bitmap, so the mask follows the
-bank-select mux in the read stage. It needs a predecode of the 6-bit arriving
-port and one gate for each of the 64 bitmap bits, about 80 gates. That adds
-two gate levels, 60 to 180 ps at SS depending on the Vt. The base therefore
-keeps 200 ps of setup slack at SS on the 128 read-register endpoints, which
-covers the slowest case with 20 ps to spare, and whitespace beside the mux
-for the new gates. A mask beside each bank instead would need about 158 gates,
-over the limit. The header latency does not change.
+The prune bit comes out of the macro with the bitmap and passes the
+bank-select mux into the read register beside it. The arriving port is already
+held in the descriptor register of the same stage, so the mask needs no new
+flop. It needs a predecode of the 6-bit port into two groups of eight lines,
+the upper group gated by the prune bit, and one gate for each of the 64 bitmap
+bits, about 90 cells in all, of which 64 are the mask gates (an ``OA21``
+each).
+
+We place the mask after the read register, where the header's bitmap enters
+the load mux of the replication entries. Ahead of the register it would add
+its two gate levels, 60 to 180 ps at SS depending on the Vt, to the path from
+the macro outputs, and put 64 gates into the crowded area around the mux.
+After it, that path keeps the margin that the base left on it. The decision
+to load an entry still looks at the unpruned bitmap, so the mask runs beside
+the OR of the 64 bits that makes that decision and lengthens neither it nor the
+load enables. A header whose pruned bitmap is empty therefore loads an empty
+bitmap, and its entry is free again at the next edge. A mask beside each bank
+would need about 158 gates, over the limit. The header latency does not
+change.
+
+The revision is kept as a patch against the base sources, ``eco/prune.patch``,
+which changes the entries unit, turns on pruning in the reference model and
+adds the revision's tests and list of runs. ``make prune-src`` applies it to a
+copy under ``build/prune/src/`` and ``make prune-bench`` runs that list.
