@@ -35,6 +35,8 @@ signoff_step() {
 
 step design-files python3 scripts/design_files.py --check
 step documents python3 scripts/check_documents.py
+step prune-patch make prune-patch-check
+step prune-patch-bad-input make prune-patch-check-test
 signoff_step slice-function signoff/mre_slice.toml --only lock,design,bench
 signoff_step top-function signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 step slice-place make slice-global-place
