@@ -7,7 +7,7 @@
 # entry of the design file (or of OTHER.json), or each PLUSARGS given, is one run. A run passes when
 # the last line that it prints is BENCH PASS and no line says BENCH FAIL; the
 # bench does not always set the exit status on a failure. With --expect-fail every
-# run must fail instead. With --verilator the bench is built once in poppy's
+# run must fail instead, with a BENCH FAIL line of its own. With --verilator the bench is built once in poppy's
 # Verilator interface, as sign-off builds it, and every run uses that build.
 set -u
 cd "$(dirname "$0")/.."
@@ -73,6 +73,7 @@ fi
 
 passed=0
 failed=0
+judged=0
 while read -r plusargs; do
   [ -n "$plusargs" ] || continue
   name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/[^A-Za-z0-9_=,.-]/_/g')
@@ -96,6 +97,8 @@ while read -r plusargs; do
   grep -h '^FIGURE' "$log" | sed "s/^/  $name: /"
   echo "$verdict $name ($((SECONDS - start)) s, exit $status): ${last:-no output}"
   if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  # an expected failure must be the bench's own verdict, not a run that never got going
+  if [ "$verdict" = FAIL ] && grep -q '^BENCH FAIL' "$log"; then judged=$((judged + 1)); fi
 done < "$log_dir/runs.txt"
 
 echo "runs: $passed passed, $failed failed"
@@ -105,6 +108,7 @@ if [ $((passed + failed)) -eq 0 ]; then
 fi
 if [ "$expect_fail" -eq 1 ]; then
   [ "$passed" -eq 0 ] || { echo "FAIL: a run passed that should fail"; exit 1; }
+  [ "$judged" -eq "$failed" ] || { echo "FAIL: a run ended without the bench's verdict"; exit 1; }
   echo "every run failed, as expected"
   exit 0
 fi
