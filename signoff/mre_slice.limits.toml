@@ -36,3 +36,8 @@ min = 98.0
 [[goal]]
 figure = "bench_max_header_latency_cycles"
 max = 6
+
+# outline at the 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 14000

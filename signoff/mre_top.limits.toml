@@ -83,3 +83,8 @@ max = 6
 [[goal]]
 figure = "bench_max_token_latency_cycles"
 max = 10
+
+# outline from the four slices at 52%, the column and channels of 12 um or less, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 82000
