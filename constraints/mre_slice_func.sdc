@@ -11,11 +11,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they carry twice the derate of the cells.
+# The SRAM views are typical only, so their delays and their setup and hold
+# checks carry twice the derate of the cells. The timer takes the early factor
+# for hold checks, so both factors of a check are over 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Scan enable is low in functional mode. The shift mode times it as an input.
 set_case_analysis 0 [get_ports scan_en]
@@ -46,8 +52,12 @@ set_input_delay {*}$outside -min 0 $side_inputs
 set_output_delay {*}$outside -max 750 $side_outputs
 set_output_delay {*}$outside -min 0 $side_outputs
 
-# reset and scan chains
-set_input_delay {*}$outside -max 550 [get_ports {rst_n scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
+# The reset comes from the top's register beside the pin.
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan chains
+set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 675 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -11,11 +11,26 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they carry twice the derate of the cells.
+# The SRAM views are typical only, so their delays and their setup and hold
+# checks carry twice the derate of the cells. The timer takes the early factor
+# for hold checks, so both factors of a check are over 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# The slices' group banks are loaded only when the top is timed flat.
+set group_banks [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $group_banks]} {
+  set_timing_derate -early 0.90 -cell_delay $group_banks
+  set_timing_derate -late 1.10 -cell_delay $group_banks
+  set_timing_derate -early 1.10 -cell_check $group_banks
+  set_timing_derate -late 1.10 -cell_check $group_banks
+}
 
 # Scan enable is low in functional mode. The shift mode times it as an input.
 set_case_analysis 0 [get_ports scan_en]

@@ -38,7 +38,8 @@ proc open_stage {database} {
 }
 
 # The SDC is read with its queries watched, so that a name that matches nothing is
-# counted as a fault rather than passed over with a warning.
+# counted as a fault rather than passed over with a warning. A query with -quiet
+# may match nothing.
 set unmatched {}
 proc read_checked_sdc {file} {
   global unmatched
@@ -47,7 +48,7 @@ proc read_checked_sdc {file} {
     rename ::$query ::unwatched_$query
     proc ::$query {args} [string map [list QUERY $query] {
       set found [::unwatched_QUERY {*}$args]
-      if {![llength $found]} {
+      if {![llength $found] && "-quiet" ni $args} {
         lappend ::unmatched "QUERY $args"
       }
       return $found

@@ -47,9 +47,7 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair at SS and FF together. The setup margin is kept for routing. The hold
-# margin keeps the SRAMs' inputs clear of their derated 55 ps hold, because the
-# SDC's derate leaves the view's 50 ps check as it is.
+# Repair at SS and FF together. The margins are kept for routing.
 repair_timing -setup -hold -setup_margin 40 -hold_margin 10
 detailed_placement
 optimize_mirroring
