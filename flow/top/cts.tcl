@@ -93,40 +93,6 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
-# The builder balances the slices at the fast corner, and at SS they come out
-# about 10 ps ahead of the top's registers. That costs the reset, whose way
-# to the outer slices is the longest on the die, as much setup. Each slice pin
-# more than 5 ps early at SS gets a buffer in front of it, of the size that
-# brings the slice nearest the top's mean, and the buffer is kept out of
-# repair.
-set register_mean [mean [lmap pin $registers {arrival $pin ss}]]
-set trims {}
-foreach pin $slice_pins {
-  set slice [$pin instance]
-  set name [get_full_name $slice]
-  set early [expr {$register_mean - [arrival $pin ss] - [dict get $insertion ss]}]
-  if {$early <= 5.0} {
-    continue
-  }
-  set box [[[block] findITerm $name/clk] getBBox]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-    -location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 1.0}]] \
-    -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim]
-  set best {}
-  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
-    replace_cell $buffer BUFx${size}_ASAP7_75t_L
-    estimate_parasitics -placement
-    set miss [expr {abs($register_mean - [arrival $pin ss] - [dict get $insertion ss])}]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $size]
-    }
-  }
-  replace_cell $buffer BUFx[lindex $best 1]_ASAP7_75t_L
-  set_dont_touch $buffer
-  lappend trims [format "%s %.1f ps early, BUFx%s" $name $early [lindex $best 1]]
-}
-estimate_parasitics -placement
-
 # The port delays count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
@@ -176,9 +142,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mre_slice"] -f
 puts "$resized port buffers in front of slice inputs became hold cells"
 estimate_parasitics -placement
 
-# Repair at SS and FF together. The setup margin is kept for routing. The hold
-# margin keeps the SRAMs' inputs clear of their derated 55 ps hold, because the
-# SDC's derate leaves the view's 50 ps check as it is.
+# Repair at SS and FF together. The margins are kept for routing.
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
@@ -212,7 +176,6 @@ foreach corner $corners {
   lappend lines [format "    SRAM clock pins %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
 }
-lappend lines "trims at SS: [expr {[llength $trims] ? [join $trims {; }] : {none}}]"
 
 # Register clock-pin slew at TT, where sign-off judges it
 set slew 0.0

@@ -46,6 +46,30 @@ puts [format "cells fill %.1f%% of the column's rows, target density %.2f" [expr
 
 global_placement -timing_driven -density $density
 
+# Each slice's reset register goes right under the slice's rst_n pin, and
+# detailed placement legalizes it there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mre_slice"} {
+    continue
+  }
+  set pin [$inst findITerm rst_n]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+    error "rst_n of [$inst getName] does not come straight from a register"
+  }
+  set box [$pin getBBox]
+  set master [$driver getMaster]
+  $driver setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+    [expr {[$box yMin] - [$master getHeight]}]
+  puts "[$driver getName] under [$inst getName]/rst_n at [format {%.2f %.2f} \
+    [microns [$box xMin]] [microns [$box yMin]]] um"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
