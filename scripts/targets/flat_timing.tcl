@@ -55,8 +55,7 @@ proc read_all_parasitics {} {
   }
 }
 
-# Clocks are propagated once both levels have their tree; until then they
-# stay ideal, as in the flow's reports after placement.
+# Both levels must have their clock tree, or the check fails.
 set tree_faults {}
 foreach net {clk u_slice0/clk} {
   set fault [clock_tree_fault $net]
@@ -64,18 +63,16 @@ foreach net {clk u_slice0/clk} {
     lappend tree_faults $fault
   }
 }
-set clocks [expr {[llength $tree_faults] ? "ideal clocks" : "propagated clocks"}]
 
-check constraints_$label "the mode's SDC and both levels' parasitics" {
+check constraints_$label "the mode's SDC, both levels' parasitics and clock trees" {
+  if {[llength $::tree_faults]} {
+    error "no clock tree to time: [join $::tree_faults "; "]"
+  }
   set sdc [readable [setting SDC_DIR constraints]/mre_top_$mode.sdc]
-  if {![llength $tree_faults]} {
-    set ::clock_tree_built 1
-    read_all_parasitics
-  }
+  set ::clock_tree_built 1
+  read_all_parasitics
   read_sdc $sdc
-  if {![llength $tree_faults]} {
-    set_propagated_clock [all_clocks]
-  }
+  set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
 
   # The SDC asks for clock arrivals, and the timer then keeps each net's
@@ -85,14 +82,18 @@ check constraints_$label "the mode's SDC and both levels' parasitics" {
   if {[llength $missing]} {
     error "[llength $missing] drivers without parasitics: [examples $missing]"
   }
-  list 1 "[file tail $sdc], [spef_of top] and [spef_of slice], $clocks"
+  list 1 "[file tail $sdc], [spef_of top] and [spef_of slice], propagated clocks"
+}
+if {[llength $tree_faults]} {
+  close $result_channel
+  exit 1
 }
 
 check slack_$label "no negative $check slack" {
   set worst [worst_slack -$delay]
   set total [total_negative_slack -$delay]
   report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out_dir/paths_$label.rpt
-  list [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps, %s%s" $check $worst $total $clocks $note]
+  list [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps%s" $check $worst $total $note]
 }
 
 set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
@@ -111,9 +112,6 @@ check crossing_$label "no negative $check slack across the slice pins" {
 }
 
 check clock_arrival_$label "slice and top registers' mean arrivals within $arrival_limit ps" {
-  if {[llength $tree_faults]} {
-    error [join $tree_faults "; "]
-  }
   set arrivals [clock_arrivals [register_clock_pins]]
   set slice_times {}
   set top_times {}

@@ -51,18 +51,28 @@ if {[info commands link_design] eq ""} {
       close $channel
     }
   }
+  # The limit holds for the standard cells of the whole block: the racks'
+  # budget sees the die, and the top's clock trunk feeds the slices. Each
+  # level's own share is reported beside it.
   foreach part $parts {
-    check idle_power_$part "idle at most $idle_limit% of busy" {
-      foreach window $windows {
-        if {![info exists power($window)] || ![dict exists $power($window) $part]} {
-          error "no $window power of $part"
-        }
-      }
+    if {[catch {
       set busy [dict get $power(busy) $part]
       set idle [dict get $power(idle) $part]
-      set share [percent $idle $busy]
-      list [expr {$share <= $idle_limit}] [format "%.1f%% (idle %.3f mW, busy %.3f mW, standard cells at %s)" \
-        $share [expr {$idle * 1e3}] [expr {$busy * 1e3}] $corner]
+    }]} {
+      check idle_power_$part "power in both windows" {
+        error "no power of $part in both windows"
+      }
+      continue
+    }
+    set share [percent $idle $busy]
+    set text [format "%.1f%% (idle %.3f mW, busy %.3f mW, standard cells at %s)" \
+      $share [expr {$idle * 1e3}] [expr {$busy * 1e3}] $corner]
+    if {$part eq "die"} {
+      check idle_power_die "idle at most $idle_limit% of busy" {
+        list [expr {$share <= $idle_limit}] $text
+      }
+    } else {
+      note idle_power_$part $text
     }
   }
   finish

@@ -14,6 +14,16 @@ proc report {ok name measured target} {
   }
 }
 
+# A figure that is reported and not judged
+proc note {name measured} {
+  set line "NOTE $name $measured"
+  puts $line
+  if {$::result_channel ne ""} {
+    puts $::result_channel $line
+    flush $::result_channel
+  }
+}
+
 # The body returns a verdict and the measured figure. An error in the body
 # means the item could not be measured, which fails it.
 proc check {name target body} {

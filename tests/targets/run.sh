@@ -68,7 +68,7 @@ run() {
   shift
   "$@" > "$log.full" 2>&1
   echo $? > "$log.status"
-  grep -E '^(PASS|FAIL|[0-9]+ passed)' "$log.full" > "$log"
+  grep -E '^(PASS|FAIL|NOTE|[0-9]+ passed)' "$log.full" > "$log"
 }
 
 make_def() {
@@ -143,6 +143,14 @@ SDC_DIR=$work/sdc FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat \
   run $work/flat_fast tclsh scripts/targets/flat_timing.tcl
 expect flat_fast $work/flat_fast fail slack_func_SS crossing_func_SS '!design_func_SS'
 
+# Flat timing of the placed levels, which have no clock tree yet
+SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree \
+  SLICE_NETLIST=$placed/mre_slice.v TOP_NETLIST=$placed/mre_top.v \
+  SLICE_SPEF_SS=$placed/mre_slice.spef TOP_SPEF_SS=$placed/mre_top.spef \
+  run $work/flat_no_tree tclsh scripts/targets/flat_timing.tcl
+expect flat_no_tree $work/flat_no_tree fail constraints_func_SS '!design_func_SS'
+grep -q '^FAIL constraints_func_SS .*no clock tree' $work/flat_no_tree || result fail flat_no_tree_text "the failure does not say 'no clock tree'"
+
 # Clock tree: the placed slice has none, and the copy with a tree is measured
 clock_tree() {
   CLOCK_LEVELS=slice CLOCK_CORNERS=SS CLOCK_OUT=$work/$1.sessions SLICE_NETLIST=$2 SLICE_SPEF_SS=$3 \
@@ -167,7 +175,7 @@ expect workload_failed $work/workload_failed fail workload
 idle_ns=$(awk '/^FIGURE idle_start_ns/ {start = $3} /^FIGURE idle_end_ns/ {end = $3} END {printf "%.0f", (end - start) * 1000}' $power/workload.log)
 sed "s/^(DURATION [0-9]*)/(DURATION $idle_ns)/" $power/busy.saif > $work/idle_busy.saif
 power_check idle_busy $power/workload.log $work/idle_busy.saif
-expect idle_busy $work/idle_busy fail idle_power_u_slice0 idle_power_mre_top idle_power_die
+expect idle_busy $work/idle_busy fail idle_power_die
 
 echo "$passed passed, $failed failed"
 test $failed = 0
