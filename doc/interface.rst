@@ -346,11 +346,30 @@ Reset
 -----
 
 ``rst_n`` is the only reset, and it resets the whole engine, so there is no
-reset of one part alone. It is synchronous: the engine is in reset at every
-edge where ``rst_n`` is low.
+reset of one part alone. It is synchronous and reaches every unit through two
+registers, so the reset latency is two cycles: the units are in reset at every
+edge *n* for which ``rst_n`` was sampled low at edge *n* - 2. All units enter
+and leave reset on the same edge.
 
-During reset, and until the engine is ready again, ``desc_ready``,
-``copy_valid`` and ``up_valid`` are low. A reset clears every valid bit,
+At the ports the engine behaves as if ``rst_n`` acted at once.
+``desc_ready``, ``copy_valid`` and ``up_valid`` are low at every edge after
+the first edge at which ``rst_n`` is sampled low, through the two cycles of
+latency and the reset itself, and until the engine is ready again. A
+descriptor accepted at that first edge is lost with the rest of the traffic in
+flight. No port accepts a transfer while the logic behind it is in reset.
+
+============================ ==================================================
+Edge                         Event
+============================ ==================================================
+*r*                          ``rst_n`` sampled low, a descriptor offered here can still be taken
+*r* + 1                      ``desc_ready``, ``copy_valid`` and ``up_valid`` low from here
+*r* + 2                      every unit in reset
+*f*                          ``rst_n`` sampled high again
+*f* + 2                      every unit out of reset, the barrier banks start their sweep
+*f* + 130 to *f* + 140       ``desc_ready`` rises
+============================ ==================================================
+
+A reset clears every valid bit,
 pointer, state machine, error counter and owed vector, and sets every credit
 counter of copies to ``CREDIT_DEPTH`` and the ``up_`` counter to
 ``UP_CREDIT_DEPTH``. The group table, arrival records and child maps keep

@@ -335,8 +335,24 @@ Reset
 controller and is timed like any other input. A reset clears all valid bits,
 pointers, state machines, error counters and owed vectors, sets the copy credit
 counters to ``CREDIT_DEPTH`` and the ``up_`` counter to ``UP_CREDIT_DEPTH``,
-and leaves the SRAM contents as they are. While ``rst_n`` is low,
-``desc_ready`` is low and no partition port accepts a transfer.
+and leaves the SRAM contents as they are.
+
+The reset reaches every unit through two registers. The first stands by the
+``rst_n`` port at the south end of the column. The second is one register for
+each unit: one for each barrier bank, the token switch, the configuration
+decoder and the ``up_`` output, and one for each slice, placed right under
+that slice's ``rst_n`` pin. Every unit therefore enters and leaves reset on
+the same edge, two cycles after ``rst_n``, and a channel transfer can never
+reach a unit that is still in reset. The wire across the die, up to 240 um
+to the outer slices, is a whole cycle of its own between the two registers,
+and the slice's reset tree gets nearly the whole cycle behind its pin.
+
+The port handshakes ``desc_ready``, ``copy_valid`` and ``up_valid`` are
+held low by both registers, from the edge after ``rst_n`` is first sampled
+low until the units leave reset. At the ports the engine thus behaves as a
+plain synchronous reset would, apart from the two cycles of latency, and no
+port accepts a transfer while the logic behind it is in reset. The *Interface
+specification*, section *Reset*, gives the edges.
 
 After ``rst_n`` rises, each barrier bank writes ``count`` to 0 and ``state``
 to ``COUNT`` in all its records through the write mask, one word per cycle,
@@ -358,6 +374,12 @@ at idle stays at 15% of full load or below. Each unit has a coarse gate that
 stops it when it holds no work, with fine gates below it, one for each
 replication entry, pipeline stage and counter group. An idle engine thus
 stops its clock near the root.
+
+The idle limit applies to the standard cells of the whole block, the four
+slices and the top together. The racks' power budget sees the die, and the
+clock trunk that the top carries across the die exists only to feed the
+slices, so a level's own share says little alone. Our idle-power check judges
+the die and reports the share of each level beside it.
 
 Credits arrive unasked, even when the scheduler is idle. The
 ``credit_return`` and ``credit_up`` registers and the credit counters are
@@ -384,11 +406,17 @@ Ports                                  Direction Top outside  Slice outside Slic
 ``desc_ready``                         out       625 ps       675 ps        545 ps
 ``credit_return``                      in        690 ps       740 ps        480 ps
 ``copy_valid``, ``copy_data``          out       625 ps       675 ps        545 ps
-``rst_n``                              in        500 ps       550 ps        670 ps
+``rst_n``                              in        500 ps       150 ps        1,070 ps
 ``credit_up``                          in        690 ps       (top only)
 ``up_valid``, ``up_data``              out       625 ps       (top only)
 side ports                             in, out                750 ps        470 ps
 ====================================== ========= ============ ============= =============
+
+The slice's ``rst_n`` comes from the top's reset register right under the
+pin, so its outside part is that register's clock to output at SS (about
+60 ps with the derate), a few microns of wire and at most one buffer (about
+40 ps), and 50 ps for the spread of the top's register clocks about their
+mean.
 
 The side ports are those of the ``tok_``, ``cfg_``, ``tbl_`` and ``rel_``
 channels. Inputs go straight into a register and outputs come straight from
