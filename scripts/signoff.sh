@@ -20,9 +20,11 @@ step() {
   fi
 }
 
-# The slice first, because the top's levels check reads its report.
-step slice signoff run signoff/mre_slice.toml -j 4
-step top signoff run signoff/mre_top.toml -j 4
+# The slice first, because the top's levels check reads its report. Each run
+# records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise.
+read -r -a extra <<< "${SIGNOFF_ARGS---record}"
+step slice signoff run signoff/mre_slice.toml -j 4 "${extra[@]}"
+step top signoff run signoff/mre_top.toml -j 4 "${extra[@]}"
 
 # own simulations of the routed netlists
 routed="SCAN_SLICE_NETLIST=build/mre_slice/final.v SCAN_TOP_NETLIST=build/mre_top/final.v"
