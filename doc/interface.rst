@@ -219,9 +219,8 @@ A release replicated by a slice                     every port of the child bitm
 ``GROUP_WRITE`` and ``GROUP_READ`` of bit 83        stored and read back as written
 =================================================== ===========================================
 
-A header left without ports is dropped like a header to a group with an empty
-bitmap. It may be given a replication entry for one cycle, which is then free
-again, so it never holds back later headers or releases. Releases have no
+A header left without ports is dropped exactly like a header to a group with
+an empty bitmap, and takes no replication entry. Releases have no
 arriving port: one that came down from the parent is replicated to every port
 of the child bitmap, even when that bitmap holds the parent port at which its
 descriptor arrived. A ``GROUP_WRITE`` changes the prune bit together with the

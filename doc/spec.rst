@@ -628,27 +628,27 @@ script on the routed slice, within 150 gates, 8 flops and 300 moved cells,
 with macros, pins, power grid and clock tree frozen. The top is signed off
 again with the changed slice.
 
-The prune bit comes out of the macro with the bitmap and passes the
-bank-select mux into the read register beside it. The arriving port is already
-held in the descriptor register of the same stage, so the mask needs no new
-flop. It needs a predecode of the 6-bit port into two groups of eight lines,
-the upper group gated by the prune bit, and one gate for each of the 64 bitmap
-bits, about 90 cells in all, of which 64 are the mask gates (an ``OA21``
-each).
+The prune bit comes out of the macro with the bitmap and passes the bank-select
+mux with it, so the mask sits between that mux and the 128-bit read register,
+in the read stage beside the macros. The arriving port is already held in the
+descriptor register of the address stage, so the mask needs no new flop. The
+6-bit port is predecoded into two groups of eight lines, the upper group gated
+by "this read is a header lookup", and each upper line is combined with the
+prune bit. One gate for each of the 64 bitmap bits (an ``OA21``) then clears
+the bit whose two lines are both active, about 90 cells in all. The predecode
+settles long before the macro data, so the mask adds two gate levels after the
+mux on the prune bit's path and one on each bitmap bit's, 60 to 180 ps at SS
+depending on the Vt. The base keeps at least 200 ps of setup slack at SS on the
+read register's endpoints and leaves whitespace beside the mux for these gates.
+A mask beside each bank would need about 158 gates, over the limit.
 
-We place the mask after the read register, where the header's bitmap enters
-the load mux of the replication entries. Ahead of the register it would add
-its two gate levels, 60 to 180 ps at SS depending on the Vt, to the path from
-the macro outputs, and put 64 gates into the crowded area around the mux.
-After it, that path keeps the margin that the base left on it. The decision
-to load an entry still looks at the unpruned bitmap, so the mask runs beside
-the OR of the 64 bits that makes that decision and lengthens neither it nor the
-load enables. A header whose pruned bitmap is empty therefore loads an empty
-bitmap, and its entry is free again at the next edge. A mask beside each bank
-would need about 158 gates, over the limit. The header latency does not
-change.
+Because the read register holds the pruned bitmap, the load stage sees a
+header left without ports exactly as a header to a group with an empty bitmap:
+it is dropped and loads no entry. Table reads, tokens and releases pass the
+mask unchanged, since only a header lookup enables it, so ``GROUP_READ``
+returns bit 83 and the bitmap as stored. The header latency does not change.
 
 The revision is kept as a patch against the base sources, ``eco/prune.patch``,
-which changes the entries unit, turns on pruning in the reference model and
+which changes the lookup unit, turns on pruning in the reference model and
 adds the revision's tests and list of runs. ``make prune-src`` applies it to a
 copy under ``build/prune/src/`` and ``make prune-bench`` runs that list.

@@ -33,13 +33,14 @@ prune-patch-check:
 	$(call prune_apply,.,$(PRUNE_DIR)/check)
 	@echo "PASS: $(PRUNE_PATCH) applies to the base"
 
-# Bad input: a base whose entry-load mux reads differently must refuse the patch.
+# Bad input: a base whose bank-select mux reads differently must refuse the patch.
 prune-patch-check-test:
 	rm -rf $(PRUNE_DIR)/moved_base
 	mkdir -p $(PRUNE_DIR)/moved_base
 	cp -r rtl tb designs $(PRUNE_DIR)/moved_base/
-	sed -i 's/load_bitmap = header_entry\[63:0\];/load_bitmap = header_entry[63:0] | 64'"'"'d0;/' \
-	  $(PRUNE_DIR)/moved_base/rtl/mre_slice_entries.sv
+	sed -i 's/read_entry <= address_bank ? bank_rdata\[1\] : bank_rdata\[0\];/read_entry <= address_bank ? bank_rdata[1] : bank_rdata[0] | 128'"'"'d0;/' \
+	  $(PRUNE_DIR)/moved_base/rtl/mre_slice_lookup.sv
+	@grep -q "128'd0;" $(PRUNE_DIR)/moved_base/rtl/mre_slice_lookup.sv || { echo "FAIL: the base was not changed"; exit 1; }
 	@if $(MAKE) -s --no-print-directory prune-patch-check-base PRUNE_CHECK_BASE=$(PRUNE_DIR)/moved_base \
 	  > $(PRUNE_DIR)/moved_base.log 2>&1; then \
 	  cat $(PRUNE_DIR)/moved_base.log; echo "FAIL: the patch applied to a changed base"; exit 1; \

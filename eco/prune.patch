@@ -52,61 +52,70 @@
        "+test=random +seed=1"
      ]
    },
---- a/rtl/mre_slice_entries.sv
-+++ b/rtl/mre_slice_entries.sv
-@@ -2,7 +2,9 @@
- // matrix, and the copy output register. A header that found a valid group with
- // ports, or a release from the top, is loaded into the lowest free entry as the
- // youngest. Every cycle the pick clears one port of the oldest entry that has a
--// port with credit, and an entry is free again once its bitmap is empty.
-+// port with credit, and an entry is free again once its bitmap is empty. When
-+// the group's prune bit is set, a header's own arriving port is left out of the
-+// bitmap that it loads.
- module mre_slice_entries #(
+--- a/rtl/mre_slice_lookup.sv
++++ b/rtl/mre_slice_lookup.sv
+@@ -4,7 +4,9 @@
+ // to headers in flight and the one kept for releases, a token needs a tok_
+ // credit and a configuration packet a cfg_ credit. The two banks' read data
+ // meet at the bank-select mux and land in one read register, which feeds the
+-// load stage and the tbl_ read-back register.
++// load stage and the tbl_ read-back register. When a header's group entry has
++// its prune bit set, the header's arriving port is masked out of the bitmap on
++// its way into the read register.
+ module mre_slice_lookup #(
    parameter int ENTRIES = mre_pkg::ACTIVE_ENTRIES
  ) (
-@@ -53,6 +55,10 @@
-   logic load_possible;
-   logic [ENTRIES-1:0] prepare;
-   logic [63:0] load_bitmap;
+@@ -77,6 +79,10 @@
+   logic read_table_read;
+   logic [63:0] read_desc;
+   logic [127:0] read_entry;
++  logic [127:0] bank_entry;
 +  logic [5:0] arriving_port;
 +  logic [7:0] prune_low;
 +  logic [7:0] prune_high;
-+  logic [63:0] header_bitmap;
-   logic [63:0] load_desc;
-   logic [63:0] port_select;
-   logic [5:0] port;
-@@ -100,9 +106,29 @@
  
-   assign any_load = header_load | release_load;
+   logic clock_enable;
+   logic lookup_clock;
+@@ -216,8 +222,8 @@
+     end
+   end
  
+-  // The read register has its own gate so that nothing but the bank mux lies
+-  // between the macro outputs and its inputs.
++  // The read register has its own gate so that nothing but the bank mux and
++  // the prune mask lies between the macro outputs and its inputs.
+   mre_clock_gate u_read_gate (
+     .clk_in(lookup_clock),
+     .enable(address_valid),
+@@ -225,8 +231,27 @@
+     .clk_out(read_clock)
+   );
+ 
++  assign bank_entry = address_bank ? bank_rdata[1] : bank_rdata[0];
++
 +  // source pruning
-+  // The mask sits after the read register and feeds only the bitmap data, so
-+  // the macro-to-register path and the load decision keep their depth. The
-+  // load decision still sees the unpruned bitmap: a header left with no port
-+  // loads an empty bitmap, and that entry is free again at the next edge.
-+  assign arriving_port = header_desc[DESC_PORT_LSB +: 6];
++  // Only a header lookup is masked, so tokens, releases and tbl_ reads see the
++  // entry as stored. The port predecode comes from the descriptor register and
++  // is ready early, so the prune bit passes two gate levels after the bank mux
++  // and each bitmap bit one.
++  assign arriving_port = address_desc[DESC_PORT_LSB +: 6];
 +
 +  always_comb begin
 +    for (int i = 0; i < 8; i++) begin
 +      prune_low[i] = (arriving_port[2:0] == 3'(i));
-+      prune_high[i] = header_entry[ENTRY_PRUNE_BIT] & (arriving_port[5:3] == 3'(i));
++      prune_high[i] = address_header & (arriving_port[5:3] == 3'(i));
 +    end
 +  end
 +
-+  always_comb begin
+   always_ff @(posedge read_clock) begin
+-    read_entry <= address_bank ? bank_rdata[1] : bank_rdata[0];
++    read_entry[127:64] <= bank_entry[127:64];
 +    for (int p = 0; p < 64; p++) begin
-+      header_bitmap[p] = header_entry[p] & ~(prune_high[p / 8] & prune_low[p % 8]);
++      read_entry[p] <= bank_entry[p] & ~(bank_entry[ENTRY_PRUNE_BIT] & prune_high[p / 8] & prune_low[p % 8]);
 +    end
-+  end
-+
-   always_comb begin
-     if (header_load) begin
--      load_bitmap = header_entry[63:0];
-+      load_bitmap = header_bitmap;
-       load_desc = header_desc;
-     end else begin
-       load_bitmap = release_data[63:0];
+   end
+ 
+   assign load_header = read_header;
 --- a/tb/mre_model.sv
 +++ b/tb/mre_model.sv
 @@ -169,7 +169,7 @@
