@@ -69,10 +69,10 @@
    logic read_table_read;
    logic [63:0] read_desc;
    logic [127:0] read_entry;
-+  logic [127:0] bank_entry;
++  (* keep *) logic [127:0] bank_entry;
 +  logic [5:0] arriving_port;
-+  logic [7:0] prune_low;
-+  logic [7:0] prune_high;
++  (* keep *) logic [7:0] pass_low;
++  (* keep *) logic [7:0] pass_high;
  
    logic clock_enable;
    logic lookup_clock;
@@ -87,7 +87,7 @@
    mre_clock_gate u_read_gate (
      .clk_in(lookup_clock),
      .enable(address_valid),
-@@ -225,8 +231,27 @@
+@@ -225,8 +231,29 @@
      .clk_out(read_clock)
    );
  
@@ -96,14 +96,16 @@
 +  // source pruning
 +  // Only a header lookup is masked, so tokens, releases and tbl_ reads see the
 +  // entry as stored. The port predecode comes from the descriptor register and
-+  // is ready early, so the prune bit passes two gate levels after the bank mux
-+  // and each bitmap bit one.
++  // settles early, so the prune bit passes two gate levels after the bank mux
++  // and each bitmap bit one. The mux output and both predecode groups are kept
++  // wires: synthesis then leaves the base's mux as it is and builds one gate a
++  // bit behind it, which is the form that the layout change places.
 +  assign arriving_port = address_desc[DESC_PORT_LSB +: 6];
 +
 +  always_comb begin
 +    for (int i = 0; i < 8; i++) begin
-+      prune_low[i] = (arriving_port[2:0] == 3'(i));
-+      prune_high[i] = address_header & (arriving_port[5:3] == 3'(i));
++      pass_low[i] = (arriving_port[2:0] != 3'(i));
++      pass_high[i] = ~(address_header & bank_entry[ENTRY_PRUNE_BIT] & (arriving_port[5:3] == 3'(i)));
 +    end
 +  end
 +
@@ -111,7 +113,7 @@
 -    read_entry <= address_bank ? bank_rdata[1] : bank_rdata[0];
 +    read_entry[127:64] <= bank_entry[127:64];
 +    for (int p = 0; p < 64; p++) begin
-+      read_entry[p] <= bank_entry[p] & ~(bank_entry[ENTRY_PRUNE_BIT] & prune_high[p / 8] & prune_low[p % 8]);
++      read_entry[p] <= bank_entry[p] & (pass_high[p / 8] | pass_low[p % 8]);
 +    end
    end
  
