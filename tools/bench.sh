@@ -1,9 +1,10 @@
 #!/bin/bash
 # Runs the bench of a design file in poppy:
 #   tools/bench.sh [--verilator] [--expect-fail] [--rtl DIR] [--runs-from OTHER.json]
-#                  DESIGN.json SOURCE_DIR LOG_DIR [PLUSARGS ..]
-# The RTL and bench files that DESIGN.json names are taken from SOURCE_DIR (the RTL
-# from DIR with --rtl), the macro and clock-gate models from sim/. Each plusargs
+#                  DESIGN.json LOG_DIR [PLUSARGS ..]
+# The RTL and bench files are those that DESIGN.json names, from the checkout's root
+# as sign-off reads them. With --rtl, each RTL file comes from DIR/rtl/ instead. The
+# macro and clock-gate models come from sim/. Each plusargs
 # entry of the design file (or of OTHER.json), or each PLUSARGS given, is one run. A run passes when
 # the last line that it prints is BENCH PASS and no line says BENCH FAIL; the
 # bench does not always set the exit status on a failure. With --expect-fail every
@@ -25,30 +26,36 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-if [ $# -lt 3 ]; then
-  echo "usage: tools/bench.sh [--verilator] [--expect-fail] [--rtl DIR] [--runs-from OTHER.json] DESIGN.json SOURCE_DIR LOG_DIR [PLUSARGS ..]"
+if [ $# -lt 2 ]; then
+  echo "usage: tools/bench.sh [--verilator] [--expect-fail] [--rtl DIR] [--runs-from OTHER.json] DESIGN.json LOG_DIR [PLUSARGS ..]"
   exit 2
 fi
 design="$1"
-source_dir="$2"
-log_dir="$3"
-shift 3
-rtl_dir="${rtl_dir:-$source_dir}"
+log_dir="$2"
+shift 2
 [ -f "$design" ] || { echo "no design file $design"; exit 1; }
 
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
 # files list and runs from the design file
-python3 - "$design" "$source_dir" "$rtl_dir" "$log_dir" "${runs_from:-$design}" <<'EOF' || exit 1
+python3 - "$design" "$rtl_dir" "$log_dir" "${runs_from:-$design}" <<'EOF' || exit 1
 import json
 import sys
 
-design, source_dir, rtl_dir, log_dir, runs_from = sys.argv[1:]
+design, rtl_dir, log_dir, runs_from = sys.argv[1:]
 data = json.load(open(design))
-files = [f"{rtl_dir}/{name}" for name in data["files"]]
+
+
+def source(name):
+    if rtl_dir and "rtl/" in name:
+        return f"{rtl_dir}/rtl/{name.split('rtl/')[-1]}"
+    return name
+
+
+files = [source(name) for name in data["files"]]
 files += ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv", "sim/asap7_icg.sv"]
-files += [f"{source_dir}/{name}" for name in data["bench"]["files"] if not name.startswith("rtl/")]
+files += [source(name) for name in data["bench"]["files"] if source(name) not in files]
 with open(f"{log_dir}/files.f", "w") as out:
     out.write("\n".join(files) + "\n")
 with open(f"{log_dir}/runs.txt", "w") as out:
