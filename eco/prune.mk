@@ -54,18 +54,18 @@ prune-patch-check-base:
 
 # The revision's own list of runs, on the revision
 prune-bench: $(PRUNE_SRC)/applied
-	bash tools/bench.sh $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_SRC) $(PRUNE_DIR)/bench
+	bash tools/bench.sh $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_DIR)/bench
 
 prune-bench-verilator: $(PRUNE_SRC)/applied
-	bash tools/bench.sh --verilator $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_SRC) $(PRUNE_DIR)/bench_verilator
+	bash tools/bench.sh --verilator $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_DIR)/bench_verilator
 
 # the base's list of runs on the revision, where no group has the prune bit
 prune-bench-base-list: $(PRUNE_SRC)/applied
-	bash tools/bench.sh --runs-from designs/mre_top.json $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_SRC) \
+	bash tools/bench.sh --runs-from designs/mre_top.json $(PRUNE_SRC)/designs/mre_top.json \
 	  $(PRUNE_DIR)/bench_base_list
 
 # The revision's tests on the base RTL, where each must fail because the base
 # ignores the prune bit.
 prune-tests-on-base: $(PRUNE_SRC)/applied
-	bash tools/bench.sh --expect-fail --rtl . $(PRUNE_SRC)/designs/mre_top.json $(PRUNE_SRC) \
+	bash tools/bench.sh --expect-fail --rtl . $(PRUNE_SRC)/designs/mre_top.json \
 	  $(PRUNE_DIR)/tests_on_base $(addprefix +test=,$(PRUNE_TESTS)) "+test=workload +prune"

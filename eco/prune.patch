@@ -1,5 +1,70 @@
 --- a/designs/mre_slice.json
 +++ b/designs/mre_slice.json
+@@ -1,19 +1,19 @@
+ {
+   "top": "mre_slice",
+   "files": [
+-    "rtl/mre_pkg.sv",
+-    "rtl/mre_fifo.sv",
+-    "rtl/mre_credit_counter.sv",
+-    "rtl/mre_clock_gate.sv",
+-    "rtl/mre_sram_256x128.sv",
+-    "rtl/mre_rf_128x64.sv",
+-    "rtl/mre_slice_channels.sv",
+-    "rtl/mre_slice_credits.sv",
+-    "rtl/mre_slice_entries.sv",
+-    "rtl/mre_slice_lookup.sv",
+-    "rtl/mre_slice_pick.sv",
+-    "rtl/mre_slice_queue.sv",
+-    "rtl/mre_slice.sv"
++    "build/prune/src/rtl/mre_pkg.sv",
++    "build/prune/src/rtl/mre_fifo.sv",
++    "build/prune/src/rtl/mre_credit_counter.sv",
++    "build/prune/src/rtl/mre_clock_gate.sv",
++    "build/prune/src/rtl/mre_sram_256x128.sv",
++    "build/prune/src/rtl/mre_rf_128x64.sv",
++    "build/prune/src/rtl/mre_slice_channels.sv",
++    "build/prune/src/rtl/mre_slice_credits.sv",
++    "build/prune/src/rtl/mre_slice_entries.sv",
++    "build/prune/src/rtl/mre_slice_lookup.sv",
++    "build/prune/src/rtl/mre_slice_pick.sv",
++    "build/prune/src/rtl/mre_slice_queue.sv",
++    "build/prune/src/rtl/mre_slice.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -29,7 +29,7 @@
+     "sync": true
+   },
+   "spec": "doc/interface.rst",
+-  "model": "tb/mre_model.sv",
++  "model": "build/prune/src/tb/mre_model.sv",
+   "macros": [
+     "fakeram_256x128",
+     "fakeregfile_128x64"
+@@ -46,14 +46,14 @@
+   "bench": {
+     "top": "mre_tb",
+     "files": [
+-      "rtl/mre_barrier_bank.sv",
+-      "rtl/mre_config_decoder.sv",
+-      "rtl/mre_sram_256x64.sv",
+-      "rtl/mre_token_switch.sv",
+-      "rtl/mre_up_output.sv",
+-      "rtl/mre_top.sv",
+-      "tb/mre_model.sv",
+-      "tb/mre_tb.sv"
++      "build/prune/src/rtl/mre_barrier_bank.sv",
++      "build/prune/src/rtl/mre_config_decoder.sv",
++      "build/prune/src/rtl/mre_sram_256x64.sv",
++      "build/prune/src/rtl/mre_token_switch.sv",
++      "build/prune/src/rtl/mre_up_output.sv",
++      "build/prune/src/rtl/mre_top.sv",
++      "build/prune/src/tb/mre_model.sv",
++      "build/prune/src/tb/mre_tb.sv"
+     ],
+     "instance": "dut.u_slice0",
+     "inc": [],
 @@ -61,17 +61,17 @@
      "seconds": 40,
      "timescale": "1ns/1ps",
@@ -27,7 +92,71 @@
    },
 --- a/designs/mre_top.json
 +++ b/designs/mre_top.json
-@@ -62,17 +62,17 @@
+@@ -1,25 +1,25 @@
+ {
+   "top": "mre_top",
+   "files": [
+-    "rtl/mre_pkg.sv",
+-    "rtl/mre_fifo.sv",
+-    "rtl/mre_credit_counter.sv",
+-    "rtl/mre_clock_gate.sv",
+-    "rtl/mre_sram_256x128.sv",
+-    "rtl/mre_rf_128x64.sv",
+-    "rtl/mre_slice_channels.sv",
+-    "rtl/mre_slice_credits.sv",
+-    "rtl/mre_slice_entries.sv",
+-    "rtl/mre_slice_lookup.sv",
+-    "rtl/mre_slice_pick.sv",
+-    "rtl/mre_slice_queue.sv",
+-    "rtl/mre_slice.sv",
+-    "rtl/mre_barrier_bank.sv",
+-    "rtl/mre_config_decoder.sv",
+-    "rtl/mre_sram_256x64.sv",
+-    "rtl/mre_token_switch.sv",
+-    "rtl/mre_up_output.sv",
+-    "rtl/mre_top.sv"
++    "build/prune/src/rtl/mre_pkg.sv",
++    "build/prune/src/rtl/mre_fifo.sv",
++    "build/prune/src/rtl/mre_credit_counter.sv",
++    "build/prune/src/rtl/mre_clock_gate.sv",
++    "build/prune/src/rtl/mre_sram_256x128.sv",
++    "build/prune/src/rtl/mre_rf_128x64.sv",
++    "build/prune/src/rtl/mre_slice_channels.sv",
++    "build/prune/src/rtl/mre_slice_credits.sv",
++    "build/prune/src/rtl/mre_slice_entries.sv",
++    "build/prune/src/rtl/mre_slice_lookup.sv",
++    "build/prune/src/rtl/mre_slice_pick.sv",
++    "build/prune/src/rtl/mre_slice_queue.sv",
++    "build/prune/src/rtl/mre_slice.sv",
++    "build/prune/src/rtl/mre_barrier_bank.sv",
++    "build/prune/src/rtl/mre_config_decoder.sv",
++    "build/prune/src/rtl/mre_sram_256x64.sv",
++    "build/prune/src/rtl/mre_token_switch.sv",
++    "build/prune/src/rtl/mre_up_output.sv",
++    "build/prune/src/rtl/mre_top.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -35,7 +35,7 @@
+     "sync": true
+   },
+   "spec": "doc/interface.rst",
+-  "model": "tb/mre_model.sv",
++  "model": "build/prune/src/tb/mre_model.sv",
+   "macros": [
+     "mre_slice",
+     "fakeram_256x128",
+@@ -54,25 +54,25 @@
+   "bench": {
+     "top": "mre_tb",
+     "files": [
+-      "tb/mre_model.sv",
+-      "tb/mre_tb.sv"
++      "build/prune/src/tb/mre_model.sv",
++      "build/prune/src/tb/mre_tb.sv"
+     ],
+     "inc": [],
+     "data": [],
      "seconds": 40,
      "timescale": "1ns/1ps",
      "plusargs": [
@@ -65,18 +194,19 @@
  module mre_slice_lookup #(
    parameter int ENTRIES = mre_pkg::ACTIVE_ENTRIES
  ) (
-@@ -77,6 +79,10 @@
+@@ -77,6 +79,11 @@
    logic read_table_read;
    logic [63:0] read_desc;
    logic [127:0] read_entry;
 +  (* keep *) logic [127:0] bank_entry;
 +  logic [5:0] arriving_port;
 +  (* keep *) logic [7:0] pass_low;
-+  (* keep *) logic [7:0] pass_high;
++  (* keep *) logic [7:0] header_high;
++  logic [7:0] pass_high;
  
    logic clock_enable;
    logic lookup_clock;
-@@ -216,8 +222,8 @@
+@@ -216,8 +223,8 @@
      end
    end
  
@@ -87,7 +217,7 @@
    mre_clock_gate u_read_gate (
      .clk_in(lookup_clock),
      .enable(address_valid),
-@@ -225,8 +231,29 @@
+@@ -225,8 +232,30 @@
      .clk_out(read_clock)
    );
  
@@ -97,15 +227,16 @@
 +  // Only a header lookup is masked, so tokens, releases and tbl_ reads see the
 +  // entry as stored. The port predecode comes from the descriptor register and
 +  // settles early, so the prune bit passes two gate levels after the bank mux
-+  // and each bitmap bit one. The mux output and both predecode groups are kept
-+  // wires: synthesis then leaves the base's mux as it is and builds one gate a
-+  // bit behind it, which is the form that the layout change places.
++  // and each bitmap bit one. The mux output and the predecode are kept wires.
++  // Synthesis then leaves the base's mux as it is, and cannot fold the late
++  // prune bit into the predecode, which would put four gates behind the mux.
 +  assign arriving_port = address_desc[DESC_PORT_LSB +: 6];
 +
 +  always_comb begin
 +    for (int i = 0; i < 8; i++) begin
 +      pass_low[i] = (arriving_port[2:0] != 3'(i));
-+      pass_high[i] = ~(address_header & bank_entry[ENTRY_PRUNE_BIT] & (arriving_port[5:3] == 3'(i)));
++      header_high[i] = address_header & (arriving_port[5:3] == 3'(i));
++      pass_high[i] = ~(bank_entry[ENTRY_PRUNE_BIT] & header_high[i]);
 +    end
 +  end
 +
