@@ -24,7 +24,11 @@ Reset
 ``rst_n`` is the only reset. It is active low and synchronous, it comes from
 the chip's reset controller and it is timed like any other input. It resets
 the whole block, so there is no reset of one part alone. The clock must run
-while ``rst_n`` is low, and every edge with ``rst_n`` low resets the engine.
+while ``rst_n`` is low. Inside, the reset passes two registers before it
+reaches the units, so the units are in reset two edges after each edge with
+``rst_n`` low. At the ports the handshakes fall on the edge after ``rst_n`` is
+first sampled low, as with a plain synchronous reset, and the interface
+specification's reset table gives every edge.
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +41,14 @@ while ``rst_n`` is low, and every edge with ``rst_n`` low resets the engine.
      - Drives ``rst_n`` low with ``clk`` running. With the same reset it
        flushes the crossbar queues that hold the block's copies and the
        credits of the parent link (``credit_up``).
-     - Clears its state and holds ``desc_ready``, ``copy_valid`` and
-       ``up_valid`` low. Credit pulses are ignored.
+     - Holds ``desc_ready``, ``copy_valid`` and ``up_valid`` low from the
+       next edge on and clears its state two edges after ``rst_n`` falls.
+       Credit pulses from then on are dropped, since the counters restart
+       full.
    * - 2
      - Drives ``rst_n`` high.
-     - Each barrier bank clears the count and state of its records, which
-       takes 128 cycles.
+     - Leaves reset two edges later. Each barrier bank then clears the count
+       and state of its records, which takes 128 cycles.
    * - 3
      - May offer descriptors once ``desc_ready`` is high.
      - Raises ``desc_ready`` 130 to 140 cycles after the first edge with

@@ -78,6 +78,7 @@ module mre_top
   logic switch_reset_n;
   logic decoder_reset_n;
   logic up_reset_n;
+  logic handshake_reset_n;
   logic [SLICES-1:0] slice_desc_ready;
   logic [SLICES-1:0] slice_copy_valid;
   logic unit_up_valid;
@@ -101,14 +102,16 @@ module mre_top
     switch_reset_n <= reset_port_n;
     decoder_reset_n <= reset_port_n;
     up_reset_n <= reset_port_n;
+    handshake_reset_n <= reset_port_n;
   end
 
   // The port handshakes are low from the edge after rst_n is first sampled low,
   // while the units still run, until the units leave reset, as a plain
-  // synchronous reset would leave them.
-  assign desc_ready = slice_desc_ready & slice_reset_n & {SLICES{reset_port_n}};
-  assign copy_valid = slice_copy_valid & slice_reset_n & {SLICES{reset_port_n}};
-  assign up_valid = unit_up_valid & up_reset_n & reset_port_n;
+  // synchronous reset would leave them. A register of their own keeps the
+  // slices' reset nets short.
+  assign desc_ready = slice_desc_ready & {SLICES{handshake_reset_n & reset_port_n}};
+  assign copy_valid = slice_copy_valid & {SLICES{handshake_reset_n & reset_port_n}};
+  assign up_valid = unit_up_valid & handshake_reset_n & reset_port_n;
 
   // slices
   mre_slice u_slice0 (

@@ -44,30 +44,69 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.8, $cells / $free + 0.12)}]
 puts [format "cells fill %.1f%% of the column's rows, target density %.2f" [expr {100 * $cells / $free}] $density]
 
-global_placement -timing_driven -density $density
-
-# Each slice's reset register goes right under the slice's rst_n pin, and
-# detailed placement legalizes it there.
+# Each slice's reset register and the inverter behind its QN stand right under
+# the slice's rst_n pin, held there through global placement and legalized
+# with the rest.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+set reset_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mre_slice"} {
     continue
   }
   set pin [$inst findITerm rst_n]
-  set driver ""
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set chain {}
+  set driver [driver_of $pin]
+  while {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    lappend chain $driver
+    set driver [driver_of [input_of $driver]]
   }
-  if {$driver eq "" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
-    error "rst_n of [$inst getName] does not come straight from a register"
+  if {$driver eq "" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]] || [llength $chain] > 1} {
+    error "rst_n of [$inst getName] does not come from a register through at most one inverter"
   }
   set box [$pin getBBox]
-  set master [$driver getMaster]
-  $driver setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
-    [expr {[$box yMin] - [$master getHeight]}]
-  puts "[$driver getName] under [$inst getName]/rst_n at [format {%.2f %.2f} \
-    [microns [$box xMin]] [microns [$box yMin]]] um"
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] == [[$inst getBBox] yMin]} {
+      set origin [lindex [$row getOrigin] 0]
+      set site [[$row getSite] getWidth]
+      set y [[$row getBBox] yMin]
+    }
+  }
+  set x [expr {$origin + ($x - $origin) / $site * $site}]
+  set right $x
+  set left $x
+  foreach cell [concat $chain [list $driver]] {
+    set width [[$cell getMaster] getWidth]
+    if {$cell eq $driver} {
+      set left [expr {$left - $width}]
+      $cell setLocation $left $y
+    } else {
+      $cell setLocation $right $y
+      set right [expr {$right + $width}]
+    }
+    $cell setPlacementStatus FIRM
+    lappend reset_cells $cell
+  }
+  puts "[$driver getName] under [$inst getName]/rst_n at [format {%.2f %.2f} [microns $x] [microns $y]] um"
+}
+
+global_placement -timing_driven -density $density
+foreach cell $reset_cells {
+  $cell setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement

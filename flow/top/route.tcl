@@ -193,7 +193,41 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "supply grid in the margins: $removed shapes taken out, $cut cut back"
+
+# M5 pieces that the cuts left without a via on either side would float.
+set vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [supply_level $box] in {4.5 5.5}} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set floating 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [supply_level $box] != 5} {
+        continue
+      }
+      set joined 0
+      foreach via $vias {
+        lassign $via x1 y1 x2 y2
+        if {$x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        odb::dbSBox_destroy $box
+        incr floating
+      }
+    }
+  }
+}
+puts "supply grid in the margins: $removed shapes taken out, $cut cut back, $floating left floating and removed"
 
 # Pin access. The router would drop vias from M5 onto the 24 nm pins of the
 # SRAMs, or right beside them, and each via's landing reaches into the macro's

@@ -1,10 +1,12 @@
 `timescale 1ns/1ps
-// Reset from an unknown start: every control output and partition channel
-// handshake of mre_top must be known from the first reset edge on
+// Reset from an unknown start: every control output of mre_top must be known
+// from the first reset edge on, and every partition channel handshake once the
+// units are in reset, two edges later
 module reset_x_tb;
 
   localparam int SLICES = 4;
   localparam int RESET_CYCLES = 8;
+  localparam int RESET_LATENCY = 2;
   localparam int RUN_CYCLES = 400;
   localparam int TOP_SIGNALS = 9;
   localparam int SLICE_SIGNALS = 9;
@@ -55,7 +57,7 @@ module reset_x_tb;
 `undef SLICE_CONTROL
 
   // Names of the unknown signals, empty when all are known
-  function automatic string unknown_signals(output int count);
+  function automatic string unknown_signals(input bit with_slices, output int count);
     string found;
     found = "";
     for (int k = 0; k < SLICES; k++) begin
@@ -63,7 +65,7 @@ module reset_x_tb;
       if ($isunknown(copy_valid[k])) found = {found, $sformatf(" copy_valid[%0d]=%b", k, copy_valid[k])};
     end
     if ($isunknown(up_valid)) found = {found, $sformatf(" up_valid=%b", up_valid)};
-    for (int k = 0; k < SLICES; k++) begin
+    for (int k = 0; k < SLICES && with_slices; k++) begin
       for (int signal = 0; signal < SLICE_SIGNALS; signal++) begin
         if ($isunknown(slice_control[k][signal])) begin
           found = {found, $sformatf(" u_slice%0d.%s=%b", k, slice_names[signal],
@@ -86,7 +88,7 @@ module reset_x_tb;
 
     // A start with every control signal known would make the check empty.
     #0.1;
-    found = unknown_signals(count);
+    found = unknown_signals(1'b1, count);
     if (count == 0) begin
       $error("every control signal known before the first edge, the start is not unknown");
       $finish;
@@ -95,11 +97,12 @@ module reset_x_tb;
              TOP_SIGNALS + SLICES * SLICE_SIGNALS);
 
     // Cycle n is the time after the nth rising edge. Reset is low for the first
-    // RESET_CYCLES edges and has acted from cycle 1 on.
+    // RESET_CYCLES edges, holds the ports from cycle 1 on and the units from
+    // cycle RESET_LATENCY + 1 on.
     for (int cycle = 1; cycle <= RESET_CYCLES + RUN_CYCLES; cycle++) begin
       @(posedge clk);
       @(negedge clk);
-      found = unknown_signals(count);
+      found = unknown_signals(cycle > RESET_LATENCY, count);
       if (count != 0) begin
         $display("cycle %0d (%s): unknown:%s", cycle,
                  cycle <= RESET_CYCLES ? "in reset" :
