@@ -69,3 +69,90 @@ prune-bench-base-list: $(PRUNE_SRC)/applied
 prune-tests-on-base: $(PRUNE_SRC)/applied
 	bash tools/bench.sh --expect-fail --rtl . $(PRUNE_SRC)/designs/mre_top.json \
 	  $(PRUNE_DIR)/tests_on_base $(addprefix +test=,$(PRUNE_TESTS)) "+test=workload +prune"
+
+# ECO on the routed base slice: the read register's new cone from the revision's
+# netlist, then fill, the final files, GDS and views as the base slice has them
+PRUNE_SLICE_DIR := build/mre_slice_prune
+PRUNE_VIEWS_DIR := $(PRUNE_SLICE_DIR)/views
+PRUNE_REGISTERS := u_lookup.read_entry*
+PRUNE_TOP_DIR := build/mre_top_prune
+
+include tools/prune.mk
+
+.PHONY: prune-slice prune-eco prune-finish prune-gds prune-views prune-top-gds prune-check prune-check-test
+
+prune-slice: prune-gds prune-views prune-check
+prune-eco: $(PRUNE_SLICE_DIR)/route.odb
+prune-finish: $(PRUNE_SLICE_DIR)/final.odb
+prune-gds: $(PRUNE_SLICE_DIR)/final.gds
+prune-views: $(PRUNE_VIEWS_DIR)/mre_slice.lef
+prune-top-gds: $(PRUNE_TOP_DIR)/final.gds
+
+$(PRUNE_SLICE_DIR)/route.digest: $(SLICE_DIR)/final.odb $(PRUNE_NETLIST) FORCE
+	$(call digest,$(SLICE_DIR)/final.digest $(PRUNE_SYNTH_DIR)/mre_slice.digest flow/slice/eco_prune.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(PRUNE_REGISTERS))
+
+$(PRUNE_SLICE_DIR)/route.odb: $(PRUNE_SLICE_DIR)/route.digest
+	@mkdir -p $(PRUNE_SLICE_DIR)/logs
+	STAGE_IN=$(SLICE_DIR)/final.odb STAGE_OUT=$@ ECO_NETLIST=$(PRUNE_NETLIST) ECO_REGISTERS='$(PRUNE_REGISTERS)' \
+	  FLOW_SDC=$(SLICE_FLOW_SDC) MACROS="$(SLICE_MACROS)" REPORTS=$(PRUNE_SLICE_DIR)/reports \
+	  $(LAYOUT) -log $(PRUNE_SLICE_DIR)/logs/eco.log flow/slice/eco_prune.tcl
+	@cat $(PRUNE_SLICE_DIR)/reports/eco.txt
+
+$(PRUNE_SLICE_DIR)/final.digest: $(PRUNE_SLICE_DIR)/route.odb FORCE
+	$(call digest,$(PRUNE_SLICE_DIR)/route.digest flow/slice/finish.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS))
+
+# The base's read register slack is printed beside the revision's.
+$(PRUNE_SLICE_DIR)/final.odb: $(PRUNE_SLICE_DIR)/final.digest
+	STAGE_IN=$(PRUNE_SLICE_DIR)/route.odb STAGE_OUT=$@ FLOW_SDC=$(SLICE_FLOW_SDC) \
+	  MACROS="$(SLICE_MACROS)" REPORTS=$(PRUNE_SLICE_DIR)/reports \
+	  $(LAYOUT) -log $(PRUNE_SLICE_DIR)/logs/finish.log flow/slice/finish.tcl
+	@grep -H 'read register' $(SLICE_DIR)/reports/final_summary.txt $(PRUNE_SLICE_DIR)/reports/final_summary.txt
+
+$(PRUNE_SLICE_DIR)/final.def $(PRUNE_SLICE_DIR)/final.v $(PRUNE_SLICE_DIR)/final.spef: $(PRUNE_SLICE_DIR)/final.odb
+
+$(PRUNE_SLICE_DIR)/gds.digest: $(PRUNE_SLICE_DIR)/final.odb FORCE
+	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/gds.py,$(KLAYOUT_VERSION) $(SLICE_MACROS))
+
+$(PRUNE_SLICE_DIR)/final.gds: $(PRUNE_SLICE_DIR)/gds.digest
+	klayout -zz -rd design=mre_slice -rd def_file=$(PRUNE_SLICE_DIR)/final.def -rd macros="$(SLICE_MACROS)" \
+	  -rd gds_file=$@ -r flow/slice/gds.py > $(PRUNE_SLICE_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PRUNE_SLICE_DIR)/logs/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(PRUNE_SLICE_DIR)/logs/gds.log || true
+
+$(PRUNE_VIEWS_DIR)/views.digest: $(PRUNE_SLICE_DIR)/final.odb FORCE
+	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER) constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc,$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
+
+$(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
+	@rm -f $(PRUNE_VIEWS_DIR)/mre_slice*
+	$(foreach corner,$(VIEW_CORNERS),\
+	  STAGE_IN=$(PRUNE_SLICE_DIR)/final.odb SPEF=$(PRUNE_SLICE_DIR)/final.spef CORNER=$(corner) FLOW_SDC=$(SLICE_FLOW_SDC) \
+	  VIEW_SDC=$(PRUNE_VIEWS_DIR)/view.sdc VIEW_OUT=$(PRUNE_VIEWS_DIR)/mre_slice_$(corner).lib \
+	  REPORTS=$(PRUNE_SLICE_DIR)/reports $(if $(filter SS,$(corner)),LEF_OUT=$@) MACROS="$(SLICE_MACROS)" \
+	  $(LAYOUT) -log $(PRUNE_SLICE_DIR)/logs/views_$(corner).log flow/slice/abstract.tcl &&) true
+	cp $(PRUNE_SLICE_DIR)/final.v $(PRUNE_VIEWS_DIR)/mre_slice.v
+	cp $(PRUNE_SLICE_DIR)/final.spef $(PRUNE_VIEWS_DIR)/mre_slice.spef
+	cp constraints/mre_slice_func.sdc $(PRUNE_VIEWS_DIR)/mre_slice_func.sdc
+	cp constraints/mre_slice_shift.sdc $(PRUNE_VIEWS_DIR)/mre_slice_shift.sdc
+	@test -s $@
+
+# The top is not changed: its routed layout is merged again with the revision's
+# slice GDS.
+$(PRUNE_TOP_DIR)/gds.digest: $(TOP_DIR)/final.odb $(PRUNE_SLICE_DIR)/final.gds $(PRUNE_VIEWS_DIR)/mre_slice.lef FORCE
+	$(call digest,$(TOP_DIR)/final.digest $(PRUNE_SLICE_DIR)/gds.digest $(PRUNE_VIEWS_DIR)/views.digest flow/top/gds.py,$(KLAYOUT_VERSION) $(TOP_MACROS))
+
+$(PRUNE_TOP_DIR)/final.gds: $(PRUNE_TOP_DIR)/gds.digest
+	@mkdir -p $(PRUNE_TOP_DIR)/logs
+	klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd slice_lef=$(PRUNE_VIEWS_DIR)/mre_slice.lef \
+	  -rd slice_gds=$(PRUNE_SLICE_DIR)/final.gds -rd macros="$(TOP_MACROS)" -rd gds_file=$@ \
+	  -r flow/top/gds.py > $(PRUNE_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(PRUNE_TOP_DIR)/logs/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(PRUNE_TOP_DIR)/logs/gds.log || true
+
+# The ECO's own limits: gates and flops added, and the power grid and macros as
+# they were
+prune-check: $(PRUNE_SLICE_DIR)/final.odb
+	python3 eco/check_prune.py $(SLICE_DIR)/final.def $(PRUNE_SLICE_DIR)/final.def
+
+# Bad inputs: the revision's DEF with one flop or one gate over the limit, or
+# with a power grid line missing, must each fail.
+prune-check-test: $(PRUNE_SLICE_DIR)/final.odb
+	sh eco/check_prune_test.sh $(SLICE_DIR)/final.def $(PRUNE_SLICE_DIR)/final.def $(PRUNE_DIR)/check_test
