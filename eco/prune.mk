@@ -86,7 +86,7 @@ prune-eco: $(PRUNE_SLICE_DIR)/route.odb
 prune-finish: $(PRUNE_SLICE_DIR)/final.odb
 prune-gds: $(PRUNE_SLICE_DIR)/final.gds
 prune-views: $(PRUNE_VIEWS_DIR)/mre_slice.lef
-prune-top-gds: $(PRUNE_TOP_DIR)/final.gds
+prune-top-gds: $(PRUNE_TOP_DIR)/final.def $(PRUNE_TOP_DIR)/final.gds
 
 $(PRUNE_SLICE_DIR)/route.digest: $(SLICE_DIR)/final.odb $(PRUNE_NETLIST) FORCE
 	$(call digest,$(SLICE_DIR)/final.digest $(PRUNE_SYNTH_DIR)/mre_slice.digest flow/slice/eco_prune.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(PRUNE_REGISTERS))
@@ -135,14 +135,19 @@ $(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
 	cp constraints/mre_slice_shift.sdc $(PRUNE_VIEWS_DIR)/mre_slice_shift.sdc
 	@test -s $@
 
-# The top is not changed: its routed layout is merged again with the revision's
-# slice GDS.
-$(PRUNE_TOP_DIR)/gds.digest: $(TOP_DIR)/final.odb $(PRUNE_SLICE_DIR)/final.gds $(PRUNE_VIEWS_DIR)/mre_slice.lef FORCE
+# The top is not changed, so its routed DEF is merged again with the revision's
+# slice GDS. The merge writes its technology file beside the DEF, so it reads a
+# copy of the DEF here and leaves the base's folder as it is.
+$(PRUNE_TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+	@mkdir -p $(PRUNE_TOP_DIR)
+	cp $(TOP_DIR)/final.def $@
+
+$(PRUNE_TOP_DIR)/gds.digest: $(PRUNE_TOP_DIR)/final.def $(PRUNE_SLICE_DIR)/final.gds $(PRUNE_VIEWS_DIR)/mre_slice.lef FORCE
 	$(call digest,$(TOP_DIR)/final.digest $(PRUNE_SLICE_DIR)/gds.digest $(PRUNE_VIEWS_DIR)/views.digest flow/top/gds.py,$(KLAYOUT_VERSION) $(TOP_MACROS))
 
 $(PRUNE_TOP_DIR)/final.gds: $(PRUNE_TOP_DIR)/gds.digest
 	@mkdir -p $(PRUNE_TOP_DIR)/logs
-	klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd slice_lef=$(PRUNE_VIEWS_DIR)/mre_slice.lef \
+	klayout -zz -rd def_file=$(PRUNE_TOP_DIR)/final.def -rd slice_lef=$(PRUNE_VIEWS_DIR)/mre_slice.lef \
 	  -rd slice_gds=$(PRUNE_SLICE_DIR)/final.gds -rd macros="$(TOP_MACROS)" -rd gds_file=$@ \
 	  -r flow/top/gds.py > $(PRUNE_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(PRUNE_TOP_DIR)/logs/gds.log; exit 1; }
 	@grep -E '^\[(ERROR|WARNING)\]' $(PRUNE_TOP_DIR)/logs/gds.log || true

@@ -38,6 +38,8 @@ step documents python3 scripts/check_documents.py
 step prune-patch make prune-patch-check
 step prune-patch-bad-input make prune-patch-check-test
 signoff_step slice-function signoff/mre_slice.toml --only lock,design,bench
+step prune-source make prune-src
+signoff_step prune-slice-function signoff/mre_slice_prune.toml --only lock,design,bench
 signoff_step top-function signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 step slice-place make slice-global-place
 step slice-equivalence make slice-equivalence
