@@ -119,7 +119,8 @@ all fifteen runs pass. An entry marked planned has not been run yet.
        the slice, and the mask goes after the mux. The base keeps 200 ps of
        setup slack at SS on those endpoints, and whitespace beside them.
      - routed slice: 344 ps of setup slack at SS on the read register;
-       the pruning revision's run is planned
+       the pruning ECO leaves it 157.4 ps, with the mask in front of it
+       (run 010)
    * - R11
      - minor
      - The SRAMs' hold of 55 ps (derated) is more than a flop's clock to

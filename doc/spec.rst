@@ -651,4 +651,26 @@ returns bit 83 and the bitmap as stored. The header latency does not change.
 The revision is kept as a patch against the base sources, ``eco/prune.patch``,
 which changes the lookup unit, turns on pruning in the reference model and
 adds the revision's tests and list of runs. ``make prune-src`` applies it to a
-copy under ``build/prune/src/`` and ``make prune-bench`` runs that list.
+copy under ``build/prune/src/`` and ``make prune-bench`` runs that list. The
+patched design files name that copy, and the revision's sign-off
+configurations use them.
+
+In the patched RTL the mux output and the predecode are kept wires. Without
+them, synthesis merges the mask into the mux and needs two gates a bit, or
+folds the late prune bit into the predecode, four gates deep. Run 010 gives
+the figures. With the kept wires, the revision's netlist holds the base's mux
+unchanged and one ``OA21`` a bit behind it.
+
+The ECO (``make prune-slice``) starts from the base's routed slice and the
+revision's synthesized netlist. For each bit of the read register it compares
+the logic in front of the D pin, traced back to registers, macro pins and
+ports through buffers and inverters. Where the two differ, it copies in the
+revision's gates, except those whose function and inputs a routed gate
+already has, and moves the D pin over. The new cells go into free sites next
+to their pins with every other cell locked, and only the nets whose pins
+changed are routed again. Fill, the final files, GDS and views follow as for
+the base slice, under ``build/mre_slice_prune/``. ``make prune-equivalence``
+proves the ECO's routed netlist equal to the patched RTL, and ``make
+prune-check`` holds the ECO to its gate and flop limits and to the base's
+macros, pins and power grid. The top's layout is not changed, and ``make
+prune-top-gds`` merges it again with the revision's slice GDS.

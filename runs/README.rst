@@ -21,6 +21,7 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 007   top, margin feed, partial  62d50b1        +51.4      0        +9.5     0          -       498.7 x 164.2 um
 008   top, routed, sign-off      68a3134        +51.4      0        +9.5     0          0       498.7 x 164.2 um
 009   top, routed, sign-off      364a831        +51.6      0        +6.6     0          0       498.7 x 164.2 um
+010   slice, pruning ECO         4aec7f9        -          -        -        -          -       87.5 x 159.8 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -35,3 +36,7 @@ slack, electrical, power and IR, then DRC and LVS), which counted none of the
 slices' current in the static drop. Run 008 is the whole run of that layout,
 and run 009 the top's first whole run to end in SIGNOFF PASS. ``signoff.csv`` holds the
 figures that the sign-off command wrote in the ``--record`` runs.
+
+Run 010 is the pruning revision's ECO on the routed slice, with sign-off run
+only in part, so its row gives no slack. Its record has the flow's own
+figures.

@@ -1,13 +1,4 @@
 # Source-pruning ECO on the routed base slice
-#
-# No tool computes a functional patch, so we take it from the revision's netlist.
-# The D cone of every register named by ECO_REGISTERS is compared with the routed
-# one, signal by signal from registers, macros and ports, looking through buffers
-# and inverters. Where they differ, the revision's gates are copied in, except
-# those whose function and inputs an existing gate already has, and the register
-# is moved over. Gates left without loads are removed. The new cells are placed
-# in the free sites next to their pins with every other cell locked, and only the
-# nets whose pins changed are routed again.
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 set_thread_count 4
@@ -325,7 +316,9 @@ proc realize {net} {
 # again at the end.
 global_route -start_incremental
 
-# Registers whose next state differs, and their new cones
+# Registers whose next state differs, and their new cones. No tool computes a
+# functional patch, so the revision's gates in front of each such input are
+# copied in, but for those that the routed slice already has.
 set pattern $::env(ECO_REGISTERS)
 set changed {}
 set freed {}
