@@ -16,9 +16,8 @@ unset_dont_use {HB*xp67_ASAP7*}
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# The extracted wires are read back from their SPEF, as the finish stage and
-# sign-off read them. Timed straight from the extraction, the slices' input
-# pins read 40 ps of hold short at FF that neither of those sees.
+# The extraction reaches the timer only through its SPEF. Timed straight after
+# extract_parasitics, the timer sees no wires at all.
 proc extract_wires {file} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -27,36 +26,46 @@ proc extract_wires {file} {
 }
 extract_wires $reports/eco_before.spef
 
-# Sign-off's extraction read 6 to 7 ps less hold at FF than this one on the
-# same routes (scan_in[35] into bank 2: -0.2 ps there, about +6 ps here), so
-# the margin is 12 ps. Each short endpoint gets the smallest hold cell that
-# covers its miss, on its own pin, unless the pin has less than 60 ps of setup
-# slack at SS to give.
-set margin 12.0
+# Sign-off reads up to 12.4 ps less hold on paths from ports and 3.8 ps less on paths from registers.
+set port_margin 13.0
+set register_margin 5.0
+
+# Each endpoint short of its margin gets the smallest hold cell that covers
+# the miss, on its own pin, unless the pin has less than 60 ps of setup slack
+# at SS to give.
 set before [worst_slack -min -scene ff]
+set misses [dict create]
+foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 10 \
+    -slack_max $port_margin] {
+  set margin [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $register_margin}]
+  set miss [expr {$margin - [get_property $path slack]}]
+  set pin [get_full_name [get_property $path endpoint]]
+  if {$miss > 0 && (![dict exists $misses $pin] || $miss > [dict get $misses $pin])} {
+    dict set misses $pin $miss
+  }
+}
 set short {}
 set kept 0
-foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to $pin] 0] slack]
+dict for {pin miss} $misses {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin]] 0] slack]
   if {$setup < 60.0} {
     incr kept
     continue
   }
-  lappend short [list [get_full_name $pin] [get_property $path slack]]
+  lappend short [list $pin $miss]
 }
 
 set cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set count 0
 foreach endpoint $short {
-  lassign $endpoint pin slack
-  set cell [lindex $cells [expr {min(3, int(($margin - $slack) / 10.0))}]]
+  lassign $endpoint pin miss
+  set cell [lindex $cells [expr {min(3, int($miss / 10.0))}]]
   incr count
   insert_buffer -load_pins [get_pins $pin] -buffer_cell ${cell}_ASAP7_75t_R \
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 }
-puts [format "hold ECO: %d endpoints under %.0f ps at FF, worst %.1f ps before, %d left for want of setup slack" \
-  $count $margin $before $kept]
+puts [format "hold ECO: %d endpoints under %.0f ps from ports or %.0f ps from registers at FF, worst %.1f ps before, %d left for want of setup slack" \
+  $count $port_margin $register_margin $before $kept]
 
 # The new cells are placed, and only their nets are routed again.
 global_route -start_incremental
