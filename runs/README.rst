@@ -21,6 +21,7 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 007   top, margin feed, partial  62d50b1        +51.4      0        +9.5     0          -       498.7 x 164.2 um
 008   top, routed, sign-off      68a3134        +51.4      0        +9.5     0          0       498.7 x 164.2 um
 009   top, routed, sign-off      364a831        +51.6      0        +6.6     0          0       498.7 x 164.2 um
+010   top, routed, hold ECO      145b133        +53.5      0        +8.8     -          -       498.7 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -33,5 +34,7 @@ in judged rules over 36 of the slice's 144 windows and 170 of the top's 850.
 Run 007's second row is a partial run of the rebuilt top (grid, routing,
 slack, electrical, power and IR, then DRC and LVS), which counted none of the
 slices' current in the static drop. Run 008 is the whole run of that layout,
-and run 009 the top's first whole run to end in SIGNOFF PASS. ``signoff.csv`` holds the
-figures that the sign-off command wrote in the ``--record`` runs.
+and run 009 the top's first whole run to end in SIGNOFF PASS. Run 010 ran
+the new hold ECO on run 009's routed top, and its figures are the flow's own
+timer on the SPEF read back. ``signoff.csv`` holds the figures that the
+sign-off command wrote in the ``--record`` runs.
