@@ -459,9 +459,17 @@ bank on one side. Two banks stacked that way would need 2 x (33.6 + 42.0) =
 151.2 um, and the die is 147 um high. The four register files stand on the
 long edges of the column, two on each side (MY on the west, R0 on the east),
 at the south end. The four child maps stand in two back-to-back pairs in the
-middle, 84 um high and 33.44 um wide, with their pins facing outward. The
-update logic of each bank sits in the strip between its register file and its
-child map.
+middle, 84 um high and 33.44 um wide, with their pins facing outward.
+
+The placer does not keep a bank's update logic in the strip between its
+register file and its child map. The loop of the one-cycle update, with the
+read merge in front of it, has 515 to 598 cells in each bank, and 11 to 44%
+of them stand in the bank's own strip. The rest lie north of it, up to 18 um
+beyond the child maps, toward the token switch that feeds the bank pipeline,
+so the southern halves of the strips stay nearly empty. The loop still has
+204.8 ps of setup slack at SS (run 009, bank 3). Fences that held it in the
+strips shortened its wires but cost it 35 to 107 ps of slack (run 011), so
+the layout has none.
 
 =========================================== ===========
 Column area                                 um²

@@ -22,6 +22,7 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 008   top, routed, sign-off      68a3134        +51.4      0        +9.5     0          0       498.7 x 164.2 um
 009   top, routed, sign-off      364a831        +51.6      0        +6.6     0          0       498.7 x 164.2 um
 010   top, routed, hold ECO      145b133        +53.5      0        +8.8     -          -       498.7 x 164.2 um
+011   top, detailed placement    305555e        +85.3      0        -4.8     -          -       498.4 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -36,5 +37,6 @@ slack, electrical, power and IR, then DRC and LVS), which counted none of the
 slices' current in the static drop. Run 008 is the whole run of that layout,
 and run 009 the top's first whole run to end in SIGNOFF PASS. Run 010 ran
 the new hold ECO on run 009's routed top, and its figures are the flow's own
-timer on the SPEF read back. ``signoff.csv`` holds the figures that the
+timer on the SPEF read back. Run 011's row is the top built without fences,
+and its record gives the fenced builds. ``signoff.csv`` holds the figures that the
 sign-off command wrote in the ``--record`` runs.

@@ -90,8 +90,8 @@ set tap_distance 25.0
 
 # The column holds the top's own cells and macros at 47% utilisation, a little
 # looser than a slice, to leave room for the side-port wires of four slices.
-# Each strip between a register file and the child maps must still hold its
-# bank's update logic beside two pin keep-outs.
+# Each strip between a register file and the child maps keeps at least
+# 8.64 um of rows beside its two pin keep-outs.
 set utilisation 0.47
 set pin_halo [ord::microns_to_dbu 4.32]
 set row_halo [ord::microns_to_dbu 0.54]
@@ -158,11 +158,12 @@ foreach index {0 1 2 3} orient {R0 R0 MY MY} {
 }
 
 # Column macros. The register files stand on the column's long edges with their
-# pins facing in, the child maps back to back in the middle with their pins facing
-# out, and each bank's update logic fills the strip between its two macros. Banks
-# 0 and 1 release to the west slices and stand west, 2 and 3 east. The banks of
-# the outer slices take the north places, nearer the side-port band, because
-# their release wires are the longest.
+# pins facing in, and the child maps back to back in the middle with their pins
+# facing out. Banks 0 and 1 release to the west slices and stand west, 2 and 3
+# east. The outer slices' banks take the north places, nearer the side-port
+# band, because their release wires are the longest. Most of each bank's update
+# logic is placed north of the strip between its two macros, toward the token
+# switch. The loop's slack allows that, and fences in the strips cost slack.
 set macro_step [ord::microns_to_dbu 2.16]
 proc on_step {y} {
   global macro_step
