@@ -1,4 +1,4 @@
-# The kit, the macros and the slice views at SS, TT and FF, for the routed top
+# Kit, macro and slice views at SS, TT and FF
 
 set corners {ss tt ff}
 define_corners {*}$corners

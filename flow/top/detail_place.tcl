@@ -1,4 +1,4 @@
-# Legal placement of the top, its timing at SS and the checks it must pass
+# Top detailed placement
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 set_thread_count 4
@@ -7,9 +7,7 @@ read_liberty $::env(SLICE_LIB)
 open_stage $::env(STAGE_IN)
 set_routing_layers -signal M1-M7 -clock M1-M7
 
-# Repair gives scan_en and the other wide nets their buffer trees before
-# legalising. Those trees cross the die to all four slices, so the paths they
-# made late are repaired for setup too.
+# Buffer trees, setup repair and legalising
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -19,11 +17,8 @@ optimize_mirroring
 save_stage $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
 
-# Timing at SS with the slices' placed views, clocks ideal. The clock tree stage
-# will reach each slice's clk pin earlier than the top's registers by that
-# slice's mean insertion delay, so that slice and top registers share one mean
-# arrival. Until then the ports between the slices and the top are timed as if
-# both sides were clocked at once.
+# Timing at SS, clocks ideal. The slice ports are timed as if both sides were
+# clocked at once, until the clock tree stage offsets each slice's clk pin.
 set reports $::env(REPORTS)
 file mkdir $reports
 estimate_parasitics -placement

@@ -1,5 +1,4 @@
-# Hold ECO on the routed top: delay cells in front of the endpoints that the
-# extracted wires leave short of the margin at FF
+# Hold ECO on the routed top
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 set_thread_count 4
@@ -26,13 +25,11 @@ proc extract_wires {file} {
 }
 extract_wires $reports/eco_before.spef
 
-# Sign-off reads up to 12.4 ps less hold on paths from ports and 3.8 ps less on paths from registers.
+# Sign-off reads up to 12.4 ps less hold on paths from ports, 3.8 ps from registers.
 set port_margin 13.0
 set register_margin 5.0
 
-# Each endpoint short of its margin gets the smallest hold cell that covers
-# the miss, on its own pin, unless the pin has less than 60 ps of setup slack
-# at SS to give.
+# Short endpoints with setup to spare
 set before [worst_slack -min -scene ff]
 set misses [dict create]
 foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 10 \
@@ -55,6 +52,7 @@ dict for {pin miss} $misses {
   lappend short [list $pin $miss]
 }
 
+# Hold cell sized to the miss
 set cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set count 0
 foreach endpoint $short {
@@ -67,7 +65,7 @@ foreach endpoint $short {
 puts [format "hold ECO: %d endpoints under %.0f ps from ports or %.0f ps from registers at FF, worst %.1f ps before, %d left for want of setup slack" \
   $count $port_margin $register_margin $before $kept]
 
-# The new cells are placed, and only their nets are routed again.
+# Place and route the new cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

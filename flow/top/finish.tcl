@@ -1,4 +1,4 @@
-# Fill, final checks and the top's final database, DEF, netlist and SPEF
+# Fill, checks and final files
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 set_thread_count 4
@@ -13,8 +13,8 @@ set_routing_layers -signal M1-M7 -clock M4-M7
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Fill every gap in the rows, with decap where it fits. Each threshold's cells
-# carry their own implant, so every threshold's fillers are offered.
+# Fill and decap. Every threshold's fillers are offered, because each
+# threshold's cells carry their own implant.
 set fill_cells {}
 foreach vt {L R SL} {
   foreach size {10 6 4 2 1} {
@@ -26,7 +26,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# The router's checker after fill, on every layer and wire
+# DRC after fill
 drt::check_drc -output_file $reports/final_drc.rpt
 set markers 0
 set file [open $reports/final_drc.rpt]
@@ -39,7 +39,7 @@ close $file
 
 set antennas [check_antennas -report_file $reports/final_antenna.rpt]
 
-# Final files. The DEF is written before extraction, which drops the router's patches.
+# Final files. The DEF goes first, because extraction drops the router's patches.
 set final [file rootname $::env(STAGE_OUT)]
 save_stage $::env(STAGE_OUT)
 write_def $final.def
@@ -49,7 +49,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef
 read_spef $final.spef
 
-# reports on extracted wires
+# Reports on extracted wires
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $reports/final_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt

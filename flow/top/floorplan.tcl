@@ -1,4 +1,4 @@
-# Top floorplan: four slices in a row around the column, its macros, pins and taps
+# Top floorplan
 source flow/common/kit.tcl
 set_thread_count 4
 
@@ -20,7 +20,7 @@ foreach library [$db getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# Slices by instance name, and the column's macros by bank
+# Slices and column macros by bank
 set slices [dict create]
 set records [dict create]
 set children [dict create]
@@ -56,7 +56,7 @@ set record_height [[[dict get $records 0] getMaster] getHeight]
 set child_width [[[dict get $children 0] getMaster] getWidth]
 set child_height [[[dict get $children 0] getMaster] getHeight]
 
-# Area of the top's own cells, flops at the area of their scan twins
+# Own cell area, flops at scan size
 set cell_area 0.0
 set macro_area 0.0
 set own_cells 0
@@ -78,20 +78,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Outline. The die is the slices' height plus a margin of 2.16 um at both ends,
-# whose rows hold the port buffers between the die edge and the slices' pins. The
-# margin is a whole number of rows and of M4 tracks, so the slices' side pins stay
-# on the top's tracks. Rows cover the whole die, so the channels can take
-# repeaters.
+# Outline. The 2.16 um margins at both ends hold the port buffers. They are
+# whole rows and M4 tracks, so the slices' side pins stay on the top's tracks.
 set margin [ord::microns_to_dbu 2.16]
 set die_height [expr {$slice_height + 2 * $margin}]
 set channel [ord::microns_to_dbu 10.0]
 set tap_distance 25.0
 
-# The column holds the top's own cells and macros at 47% utilisation, a little
-# looser than a slice, to leave room for the side-port wires of four slices.
-# Each strip between a register file and the child maps keeps at least
-# 8.64 um of rows beside its two pin keep-outs.
+# Column width. The column is filled to 47%, looser than a slice, to leave
+# room for the side-port wires of four slices.
 set utilisation 0.47
 set pin_halo [ord::microns_to_dbu 4.32]
 set row_halo [ord::microns_to_dbu 0.54]
@@ -104,10 +99,9 @@ set column_width [ord::microns_to_dbu [expr {($cell_area + $macro_area + $taps *
 set least_strip [expr {2 * $pin_halo + [ord::microns_to_dbu 8.64]}]
 set column_width [expr {max($column_width, 2 * ($record_width + $child_width + $least_strip))}]
 
-# Slice positions. A slice's M5 pins lie on its own tracks (pitch 48 nm, offset
-# 12 nm), so an R0 slice stands on a multiple of the pitch and an MY slice where
-# its mirrored pins come back onto the top's tracks. R0 slices also keep the site
-# grid.
+# Slice positions. The slices' M5 pins are on a 48 nm pitch at 12 nm offset, so
+# an R0 slice stands on the pitch and the site grid, and an MY slice where its
+# mirrored pins fall back on the top's tracks.
 set track_pitch 48
 set track_offset 12
 proc gcd {a b} {
@@ -142,6 +136,7 @@ set slice_x(2) [next_my [expr {$column_right + $channel}]]
 set slice_x(3) [next_my [expr {$slice_x(2) + $slice_width + $channel}]]
 set die_width [next_site [expr {$slice_x(3) + $slice_width}]]
 
+# Rows over the whole die, channels included
 initialize_floorplan -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
   -core_area [list 0 0 [microns $die_width] [microns $die_height]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -151,19 +146,15 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Slices: u_slice2 and u_slice3 are mirrored, so that every slice's side ports
-# face the column.
+# Slices, the east pair mirrored
 foreach index {0 1 2 3} orient {R0 R0 MY MY} {
   place_at [dict get $slices $index] $slice_x($index) $margin $orient
 }
 
-# Column macros. The register files stand on the column's long edges with their
-# pins facing in, and the child maps back to back in the middle with their pins
-# facing out. Banks 0 and 1 release to the west slices and stand west, 2 and 3
-# east. The outer slices' banks take the north places, nearer the side-port
-# band, because their release wires are the longest. Most of each bank's update
-# logic is placed north of the strip between its two macros, toward the token
-# switch. The loop's slack allows that, and fences in the strips cost slack.
+# Column macros, pins facing the strips. The outer slices' banks take the north
+# places, because their release wires are the longest. The placer puts most of
+# each bank's update logic north of its strip, toward the token switch, and the
+# loop has slack to spare there.
 set macro_step [ord::microns_to_dbu 2.16]
 proc on_step {y} {
   global macro_step
@@ -188,10 +179,8 @@ foreach {bank where} {1 {west south} 0 {west north} 2 {east south} 3 {east north
     place_at $child $middle $child_y($end) MY
   }
 
-  # Keep-outs: rows are cut for 4.32 um in front of each macro's pin edge, so
-  # that its bits escape on M2 to M5 with no cells in the way. The halo box can't
-  # be wider on the left than on the right, so both sides get 4.32 um. The child
-  # maps' back edges abut, and the register files lose that much of the channel.
+  # Pin keep-outs, for the bits to escape on M2 to M5. A halo is equal on both
+  # sides, so each register file's back takes 4.32 um of the channel too.
   foreach macro [list $record $child] {
     odb::dbBox_create $macro $pin_halo $row_halo $pin_halo $row_halo
   }
@@ -200,9 +189,7 @@ foreach {bank where} {1 {west south} 0 {west north} 2 {east south} 3 {east north
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance $tap_distance -halo_width_x [microns $row_halo] -halo_width_y [microns $row_halo]
 
-# Pins. A port that joins exactly one slice pin is placed right over that pin,
-# on its layer and edge, so that its wire runs straight. The other ports stand on
-# the column's stretch of the south and north edges.
+# Pins over their slice pins, the rest on the column's edges
 set column_ports(bottom) {}
 set column_ports(top) {}
 set placed_over 0

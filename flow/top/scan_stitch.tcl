@@ -1,5 +1,4 @@
-# The top's four scan chains, stitched by placement. The slices' chains pass
-# through their own pins.
+# Top scan chains by placement
 source flow/common/kit.tcl
 set_thread_count 4
 
@@ -47,7 +46,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The top's scan flops, whose SE pins joined scan_en when they were swapped
+# Scan flops
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -57,9 +56,7 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "$flop_count scan flops in the top's own chains"
 
-# Chains by location: the flops are cut into four strips of equal count from west
-# to east. Each chain runs north up the west half of its strip and back south down
-# the east half, so that it starts and ends near the scan pins on the south edge.
+# Four strips west to east, each chain up its west half and down its east half
 set flops [lsort -integer -index 1 $flops]
 set strips {}
 for {set strip 0} {$strip < $chain_count} {incr strip} {
@@ -72,7 +69,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   lappend strips [concat $up $down]
 }
 
-# The strip order from west to east follows the scan_in pins' order along the edge.
+# Strips in scan_in pin order
 set pins {}
 for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
   set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
@@ -80,8 +77,8 @@ for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain}
 }
 set pins [lsort -integer -index 1 $pins]
 
-# SDFH has only QN, so every flop inverts the shifted data. A chain of odd length
-# delivers the complement of what entered it.
+# SDFH has only QN, so a chain of odd length delivers the complement of what
+# entered it.
 set lines [list [format "%-6s %-7s %-14s %s" chain length polarity "first and last flop"]]
 foreach strip $strips pin $pins {
   set chain [lindex $pin 0]
@@ -92,8 +89,7 @@ foreach strip $strips pin $pins {
     set previous [output_net $inst QN]
   }
 
-  # The chain's last QN reaches its port through a buffer, in place of the tie
-  # cell that held the port low until now.
+  # Port buffer in place of the tie cell
   set scan_out [port_net "scan_out\[$chain\]"]
   foreach iterm [$scan_out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -117,7 +113,7 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-# Tie cells whose outputs now drive nothing go.
+# Unused tie cells
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue

@@ -1,14 +1,12 @@
-# The top's own DFFHQN flops become SDFH scan flops of the same drive and threshold
+# Scan flops in place of the top's flops
 source flow/common/kit.tcl
 set_thread_count 4
 
 read_liberty $::env(SLICE_LIB)
 open_stage $::env(STAGE_IN)
 
-# SDFH has SE and SI besides the flop's pins, so a new instance takes the old
-# one's name and nets. SE joins scan_en at once, so that timing-driven placement
-# builds its tree for the func clock, as the flow's SDC times it. SI stays open
-# until the chains are stitched.
+# Flop swap. SE joins scan_en at once, so that timing-driven placement builds
+# its tree. SI stays open until the chains are stitched.
 set block [block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -40,13 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A flop that can't be swapped would drop out of every chain.
+# Flops left unswapped
 if {[llength $left]} {
   error "[llength $left] flops without a scan twin, such as [lindex $left 0]"
 }
 puts "swapped $swapped flops for scan flops"
 
-# Clock gates that synthesis put in have their test pin tied low until now.
+# Clock gate test pins
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

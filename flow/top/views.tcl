@@ -1,11 +1,11 @@
-# Hand-off views of the routed top: a timing view of one corner, and the LEF
+# Top views at one corner
 source flow/common/kit.tcl
 set_thread_count 4
 
 set corner $::env(CORNER)
 
-# One corner a session. With several loaded, every view gets the slow corner's
-# clock to output, which hides hold in the chip.
+# One corner a session. With several loaded, every view takes the slow corner's
+# clock to output, which hides hold.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -27,8 +27,8 @@ read_db $::env(STAGE_IN)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 
-# The view's SDC is the flow's without set_driving_cell, because the timing model
-# would count the driving cell of the clock port into every arc (25 ps).
+# View SDC without set_driving_cell, which the timing model would add to every
+# arc (25 ps at the clock port).
 set view_sdc $::env(VIEW_SDC)
 file mkdir [file dirname $view_sdc]
 set source [open $::env(FLOW_SDC)]
@@ -46,14 +46,13 @@ if {[llength $unmatched]} {
 }
 source $platform/setRC.tcl
 
-# The SPEF is read again after the constraints, whose port loads it would
-# otherwise miss.
+# The SPEF is read again after the constraints, or it misses their port loads.
 read_spef $::env(SPEF)
 set view $::env(VIEW_OUT)
 file mkdir [file dirname $view]
 write_timing_model -library_name mre_top_[string tolower $corner] -cell_name mre_top $view
 
-# Pins, obstructions and the M9 bump straps as supply pins
+# Abstract LEF, bump straps as supply pins
 if {[info exists ::env(LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
 }
