@@ -20,18 +20,14 @@ Run 009 as built
 
 Routed, with its SPEF:
 
-===== ===== ========= ================= ================= ========
-Bank  Cells In strip  Strip (um)        Centroid (um)     Slack SS
-===== ===== ========= ================= ================= ========
-0     598   37%       203.5-232.7, y    223.7, 78.8       +219.6
-                      36.7-70.3
-1     515   14%       203.5-232.7, y    221.7, 48.6       +284.8
-                      2.2-35.8
-2     520   11%       266.1-295.3, y    279.2, 50.0       +290.2
-                      2.2-35.8
-3     530   44%       266.1-295.3, y    279.1, 72.9       +204.8
-                      36.7-70.3
-===== ===== ========= ================= ================= ========
+===== ===== ======== ============ ============ ============= ==========
+Bank  Cells In strip Strip x (um) Strip y (um) Centroid (um) Slack (ps)
+===== ===== ======== ============ ============ ============= ==========
+0     598   37%      203.5-232.7  36.7-70.3    223.7, 78.8   +219.6
+1     515   14%      203.5-232.7  2.2-35.8     221.7, 48.6   +284.8
+2     520   11%      266.1-295.3  2.2-35.8     279.2, 50.0   +290.2
+3     530   44%      266.1-295.3  36.7-70.3    279.1, 72.9   +204.8
+===== ===== ======== ============ ============ ============= ==========
 
 The strip is the room between a bank's two macros over the height of its
 register file. The loops of all four banks stand between y = 29 and 105 um,
