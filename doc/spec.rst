@@ -468,8 +468,8 @@ of them stand in the bank's own strip. The rest lie north of it, up to 18 um
 beyond the child maps, toward the token switch that feeds the bank pipeline,
 so the southern halves of the strips stay nearly empty. The loop still has
 204.8 ps of setup slack at SS (run 009, bank 3). Fences that held it in the
-strips shortened its wires but cost it 35 to 107 ps of slack (run 011), so
-the layout has none.
+strips saved at most 19% of its wire but cost it 35 to 107 ps of slack
+(run 011), so the layout has none.
 
 =========================================== ===========
 Column area                                 um²
