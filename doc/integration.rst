@@ -64,6 +64,32 @@ map of every barrier that a valid group names. It should also write the other
 group entries with their valid bit at 0, so that a stray header to an unused
 group is dropped.
 
+Flow control
+------------
+
+Every copy on ``copy_`` spends a credit of its output, which the crossbar
+returns on ``credit_return``, and every word on ``up_`` spends a credit that
+the parent link returns on ``credit_up``. The block assumes that these
+credits are returned without waiting for ``desc_ready``, neither its own nor
+that of the engine in another switch. The crossbar's output queues must
+drain into their links, and the far end of a link must take what arrives
+whether or not its engine accepts descriptors at that time. If two switches
+send multicast headers to each other and the credit of the link between them
+waits for the far engine, both engines can stop for good: each holds headers
+whose copies wait for the link, and each queue is full of headers waiting
+for an entry. Where headers cross a link in one direction only, the credit
+may wait for room in the far switch's queue.
+
+In return, a header that waits for an output without credit holds up no
+header to other outputs while its slice has a header entry free. A slice has
+23 such entries (``ACTIVE_ENTRIES`` less one kept for releases). When all of
+them hold headers or releases that wait, the slice's queue stops until a
+credit of a waiting output returns, and every descriptor behind the header
+at its head waits too, tokens and configuration packets included.
+``desc_ready`` falls once the 128 words of the queue are full. The
+*Haddock-MRE specification*, section *Flow control between switches*, gives
+the rates at which headers pass.
+
 Port budgets
 ------------
 

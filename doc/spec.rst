@@ -218,9 +218,9 @@ by the same bypass, and a write cannot land in the middle of an update.
 Before the barrier RTL is written, the protocol and the bank pipeline are
 checked with two Murphi models (``make model``), at the smallest size at
 which tokens collide. The protocol model holds two switches with their
-arrivals, completions, owed tokens, releases, epochs, configuration reads and
-reset, treats any message that a state does not expect as an error, and
-checks for deadlock.
+arrivals, completions, owed tokens, releases, epochs, configuration reads,
+multicast headers in both directions and reset, treats any message that a
+state does not expect as an error, and checks for deadlock.
 The pipeline model runs the merge, read, bypass and write cycle by cycle with
 all its tables and only the stalls and bypasses given here.
 
@@ -261,6 +261,60 @@ top, one more than the loop needs.
 The credit counters of all senders start full after reset, except the ``tok_``
 counter in the slice, which starts at 0. The top returns the ``tok_`` credits
 of each slice when the barrier banks have finished their reset sweep.
+
+Flow control between switches
+-----------------------------
+
+Every copy waits for a credit of its output, and every ``up_`` word for a
+credit on ``credit_up``. A link to another switch ends in that switch's
+crossbar, which feeds its own engine, so two engines can wait on each other.
+Take switches A and B, with hosts on A sending headers to a group on B and
+hosts on B sending to a group on A. A's entries fill with headers whose
+copies wait for credit of the link to B. If that credit came back only as
+B's crossbar queue drained into B's engine, it would wait for B's
+``desc_ready``. B's queue is full of headers that wait for B's entries, and
+those hold headers whose copies wait for credit of the link to A. Neither
+engine moves again, and the tokens, releases and configuration packets
+queued behind the headers stop with them. The queue is in order and the
+entries are finite, so the engine cannot break this loop by itself.
+
+We therefore require of the system that the credit of a copy
+(``credit_return``) and of an ``up_`` word (``credit_up``) is returned
+without waiting for ``desc_ready`` of this engine or of any other. The
+crossbar's output queues drain into their links, and the far end of a link
+takes what arrives whether or not its engine is accepting descriptors.
+Where headers cross a link in one direction only, the engine needs less.
+The credit may then wait for room in the far switch's queue, because owed
+completions and dropped read responses keep the barrier traffic moving. The
+protocol model checks this with headers down the tree, and with headers in
+both directions and such a credit it finds the loop above.
+
+In return, a header that waits for an output without credit does not hold up
+headers to other outputs while a header entry is free. The limits are these.
+
+* The pick serves the oldest entry that has a remaining port with credit.
+  An entry whose remaining ports have no credit is passed over, and its
+  other ports are served as their credits allow, so a header waits in its
+  entry only for the outputs that lack credit.
+* A header leaves the queue while the free entries, less the one kept for
+  releases, outnumber the headers in the address and read stages. Headers
+  can therefore hold at most ``ACTIVE_ENTRIES`` - 1 (23) entries, and other
+  headers pass while fewer than 23 entries hold headers or releases that
+  wait.
+* A header of one copy takes up a header entry for four cycles: the cycle in
+  which it leaves the queue, the address and read stages, and the cycle of
+  its pick.
+  With *f* header entries not held by waiting headers or releases, headers
+  that make one copy each pass at *f* every four cycles, and at one per cycle
+  from *f* = 4 on. A header that finds the queue empty and *f* at least 1
+  still gives its first copy 5 cycles after it is accepted.
+* The queue of 128 is in order. When every header entry holds a waiting
+  header, the header at the head of the queue waits for a credit of a held
+  output, and every descriptor behind it waits as well, tokens and
+  configuration packets included. ``desc_ready`` falls once the queue is
+  full. Releases from the top still load the kept entry.
+* Each slice has its own entries and credit counters, so an output held in
+  one slice does not slow the others.
 
 Memories
 --------
