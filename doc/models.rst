@@ -90,11 +90,27 @@ and B, and a parent switch (root) with host D. Barrier 0 counts A and B at
 the child, and the child and D at the parent. Barrier 1 counts A at the child
 and the child at the parent. Each switch has an ingress queue of two
 descriptors in arrival order, one replication entry kept for releases and
-one for headers. Host D also sends multicast headers to host A. They load
-the parent's header entry, whose copy to the child waits for room in the
-child's ingress queue. ``credit_up`` and the credits of the link are room in
-the other switch's ingress queue. Epochs count modulo 4. Each bank takes one
-descriptor at a time, so the pipeline is left to the other model.
+one for headers. ``credit_up`` and the credit of a release's copy on the link
+are room in the other switch's ingress queue. Epochs count modulo 4. Each
+bank takes one descriptor at a time, so the pipeline is left to the other
+model.
+
+The hosts of the two switches also send multicast headers to each other:
+host D to host A, and hosts A and B to host D. The *Haddock-MRE
+specification*, section *Flow control between switches*, requires the system
+to return the credit of a copy without waiting for any engine's
+``desc_ready``. Under that rule no copy of a header waits, so a header needs
+no entry and only takes room in the queues, and the copies that one switch
+sends arrive at the other whenever its queue has room. Tokens, releases and
+responses still wait for room in the other switch's queue, which the rule
+does not ask for, so the barrier traffic is checked without relying on it.
+
+Two constants give the cases that the rule excludes. With
+``LINK_CREDIT_WAITS`` a header for the link loads the header entry, and its
+copy waits for room in the other switch's queue and then lands there. With
+``HEADERS_BOTH_WAYS`` false only host D sends headers. Both together give the
+model as it stood before the rule, in which headers cross the link only down
+the tree.
 
 Software on a child host reads the child's configuration. The reads enter
 the child's ingress queue among the parent's headers and releases, and the
@@ -122,35 +138,49 @@ the hosts start again at epoch 0.
 Results
 -------
 
-``make model`` runs the two models and four variants. Each variant turns one
-decision back and must fail with its counterexample, so that the
-counterexamples stay reproducible. The models run on two threads and the
-variants on one, which gives the same shortest trace every time. The times
-were taken on our shared 15-core machine while it was busy with other jobs,
-at a load average of about 10.
+``make model`` runs the two models, one edited copy of the protocol model
+that must also pass, and five variants. Each variant turns one decision back
+and must fail with its counterexample, so that the counterexamples stay
+reproducible. The models run on two threads and the variants on one, which
+gives the same shortest trace every time. The table comes from one run of
+``make -j2 model`` on our shared 15-core machine while it was busy with other
+jobs, at a load average of 9 to 12. The whole run took 3 min 35 s.
 
 =============================== ================================= ========== ====== =============
 Run                             Change                            States     Time   Result
 =============================== ================================= ========== ====== =============
-``bank_pipeline``               none                              2,479,179  141 s  no error
-``bank_pipeline_depth2``        bypass depth 2                    58,008     4 s    stale record
-``barrier_protocol``            none                              1,420,928  70 s   no error
-``barrier_protocol_stall``      banks stall instead of owing      4,201      < 1 s  deadlock
-``barrier_protocol_keep_epoch`` records keep their epoch          2,659      < 1 s  dropped token
-``barrier_protocol_wait_up``    decoder waits for ``up_``         6,648      < 1 s  deadlock
+``bank_pipeline``               none                              2,479,179  152 s  no error
+``bank_pipeline_depth2``        bypass depth 2                    58,008     3 s    stale record
+``barrier_protocol``            none                              710,464    42 s   no error
+``barrier_protocol_one_way``    headers only down the tree, link  1,420,928  69 s   no error
+                                credit waits for room
+``barrier_protocol_link_waits`` link credit waits for room        16,871     1 s    deadlock
+``barrier_protocol_stall``      one way, banks stall instead of   4,201      < 1 s  deadlock
+                                owing
+``barrier_protocol_keep_epoch`` records keep their epoch          2,859      < 1 s  dropped token
+``barrier_protocol_wait_up``    one way, decoder waits for        6,648      < 1 s  deadlock
+                                ``up_``
 =============================== ================================= ========== ====== =============
 
-The protocol model spends 38 s on the search and the rest on the liveness
-check. It has about twice the states of the model without reads (730,816),
-because the reads and the response slot multiply the states of the child's
-queue.
+The protocol model spends 25 s on the search and 17 s on the liveness check.
+It has half the states of the one-way run, because under the rule no header
+waits in an entry. The one-way run is the model as it stood before the rule,
+with the same state count. It has about twice the states of that model
+without reads (730,816), because the reads and the response slot multiply
+the states of the child's queue.
 
-We also ran three mutants of the protocol model by hand. With two response
-slots it passes with 2,131,392 states in 99 s, and with two slots and a
-waiting decoder it deadlocks after 15,127 states, because the loop then needs
-one more read. With headers in both directions, the header entries of the
-two switches wait for room in each other's queues, and the model deadlocks
-after 17,647 states without any read, so that traffic is left out.
+The stalling bank and the waiting decoder are variants of the one-way run,
+because both loops pass through a header entry whose copy waits for the
+child's queue. Under the rule neither loop closes. By hand, with banks that
+stall the protocol model passes with 314,880 states, and with a waiting
+decoder it finds no deadlock and fails only its cover of a dropped read. We
+keep both decisions, so that the barrier traffic does not rely on the rule
+where headers cross a link in one direction.
+
+We also ran two mutants of the one-way run by hand. With two response slots
+it passes with 2,131,392 states in 99 s, and with two slots and a waiting
+decoder it deadlocks after 15,127 states, because the loop then needs one
+more read.
 
 We also ran two mutants of the pipeline by hand. With the drain's bit clear
 applied after the update's bit write, the model still passes, so the order
@@ -170,22 +200,30 @@ compare is in use all the time. With no record access allowed the checker
 finds the same loss for a release picked three cycles after a token of the
 same barrier.
 
-Stalling bank. Host A sends its tokens of barriers 1 and 0, and two headers
-from host D fill the parent's ingress. The child completes barrier 1, but the
-parent has no room, so the child's bank stalls with the up-tree token. Host
-B's token fills the child's ingress behind A's token of barrier 0, which
+Link credit waiting for room. The child's hosts send two headers, which fill
+the child's ingress, and host D sends two, which fill the parent's. Each
+switch loads its first header into its header entry, and a third header from
+its hosts takes the place in its queue. Each entry's copy now waits for room
+in the other switch's queue, which is full of headers waiting for that
+switch's entry. No read or token takes part. Under the rule the copies leave,
+and the headers arrive in the other queue as it drains.
+
+Stalling bank (one way). Host A sends its tokens of barriers 1 and 0, and two
+headers from host D fill the parent's ingress. The child completes barrier 1,
+but the parent has no room, so the child's bank stalls with the up-tree token.
+Host B's token fills the child's ingress behind A's token of barrier 0, which
 cannot enter the stalled bank. The parent loads a header whose copy to the
 child waits for room, and host D's token fills the parent's ingress again.
 With owed completions the child marks barrier 1 ``OWED_UP``, keeps taking its
 ingress, and every queue drains.
 
-Decoder waiting for ``up_``. Two headers from host D fill the parent's
-ingress, and a child host sends three reads. The response to the first read
-takes the only slot and waits for ``up_`` credit, that is for room in the
-parent. The parent loads a header whose copy to the child waits for room, and
-D's next header fills the parent's ingress again. The read at the head of the
-child's queue waits for the slot, so neither queue moves again. With the
-drop, that read is dropped, the child's queue drains, and so does the
+Decoder waiting for ``up_`` (one way). Two headers from host D fill the
+parent's ingress, and a child host sends three reads. The response to the
+first read takes the only slot and waits for ``up_`` credit, that is for room
+in the parent. The parent loads a header whose copy to the child waits for
+room, and D's next header fills the parent's ingress again. The read at the
+head of the child's queue waits for the slot, so neither queue moves again.
+With the drop, that read is dropped, the child's queue drains, and so does the
 parent's.
 
 Epochs kept across a reset. Host A sends barrier 1 epoch 0, the child sends
@@ -199,10 +237,11 @@ whatever epoch the hosts choose.
 Tests
 -----
 
-Each counterexample is a testbench test. Unless a test says otherwise, the
-barrier's record is written with ``RECORD_WRITE`` (count 0, expected 2,
-state ``COUNT``), its group entry is valid with the role given, and credits
-are returned promptly.
+Each counterexample within one engine is a testbench test. The loop through
+the link needs two switches, so the testbench checks the slice's side of the
+rule instead (held output). Unless a test says otherwise, the barrier's record
+is written with ``RECORD_WRITE`` (count 0, expected 2, state ``COUNT``), its
+group entry is valid with the role given, and credits are returned promptly.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +299,17 @@ are returned promptly.
      - ``desc_ready`` rises 130 to 140 cycles after ``rst_n``. The record
        reads count 0, ``COUNT``, the same epoch and expected. The late
        release is dropped and ``ERROR_READ`` returns 1.
+   * - Held output
+     - One output of every slice gets no credit back. Headers to it, half of
+       them also to a second port, fill all but four header entries, and
+       then one more at a time until none is left. At each step a lone
+       header and then back-to-back headers go to four other outputs, one
+       copy each (``+test=held_output``).
+     - Every copy to the second port leaves. A lone header gives its first
+       copy within 6 cycles. With *f* spare entries each slice sends
+       *f* x 100 copies in 400 cycles, and 400 from four on. With none, a
+       header to another output waits until one credit of the held output
+       returns, and then passes.
 
 Decisions
 ---------
@@ -297,10 +347,13 @@ the write mask keeps the halves apart and the compare includes the half.
 The protocol model has one bank per switch and no pipeline, ingress queues of
 two, one kept entry and one header entry, no ``rel_`` FIFO and epochs modulo
 4. The switches are reset together, and a reset of one switch alone is not
-modelled. Headers travel only from host D to host A, and host A takes every
-copy at once, so the child uses no header entry. Reads come only from a child
-host to the child's decoder, and there is one response slot in place of four.
-The ``cfg_`` FIFO would only lengthen the loop by one read for each of its
-words. A response needs ``up_`` credit but takes no room in the parent,
-because it goes to the host that sent the read. Writes are left out, since
-they have no response.
+modelled. Hosts take every copy at once, so only a header whose copy waits for
+the link uses an entry, and under the rule none does. A header therefore never
+waits in an entry for one output while others pass it. The slice's entries and
+pick, which give that guarantee, are left to the testbench
+(``+test=held_output``). Each header has one copy, and the group of a header
+plays no part. Reads come only from a child host to the child's decoder, and
+there is one response slot in place of four. The ``cfg_`` FIFO would only
+lengthen the loop by one read for each of its words. A response needs ``up_``
+credit but takes no room in the parent, because it goes to the host that sent
+the read. Writes are left out, since they have no response.

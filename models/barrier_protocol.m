@@ -8,6 +8,10 @@ const
   RESETS: 1;
   RESPONSE_SLOTS: 1;
   DROP_READS: true;
+  -- child hosts send headers to host D as well
+  HEADERS_BOTH_WAYS: true;
+  -- a header copy on the link waits for room in the other switch's queue
+  LINK_CREDIT_WAITS: false;
 
 type
   switch_t: enum { CHILD, PARENT };
@@ -29,6 +33,8 @@ type
     barrier: barrier_t;
     epoch: epoch_t;
     member: member_t;
+    -- a header whose copy to the link may have to wait in an entry
+    link_copy: boolean;
   end;
 
   ingress_t: record
@@ -192,6 +198,7 @@ end;
 procedure send_up(b: barrier_t);
 var d: descriptor;
 begin
+  undefine d;
   d.kind := TOKEN;
   d.barrier := b;
   d.epoch := records[CHILD][b].epoch;
@@ -316,6 +323,7 @@ ruleset h: host_member_t do
   ==>
   var d: descriptor;
   begin
+    undefine d;
     d.kind := TOKEN;
     d.barrier := member_barrier(host_to_member(h));
     d.epoch := host_epoch[h];
@@ -325,15 +333,33 @@ ruleset h: host_member_t do
   end;
 end;
 
--- multicast traffic from host D to the child's hosts
-rule "header from host D"
-  has_room(PARENT)
-==>
-var d: descriptor;
-begin
-  undefine d;
-  d.kind := HEADER;
-  push(PARENT, d);
+-- multicast traffic between host D and the child's hosts
+ruleset s: switch_t do
+  -- Where the link's credit does not wait for the other switch's queue,
+  -- no copy ever waits, so a header needs no entry and only takes room in
+  -- the queues.
+  rule "header from a host"
+    (s = PARENT | HEADERS_BOTH_WAYS) & has_room(s)
+  ==>
+  var d: descriptor;
+  begin
+    undefine d;
+    d.kind := HEADER;
+    d.link_copy := LINK_CREDIT_WAITS;
+    push(s, d);
+  end;
+
+  -- The other switch's copies then arrive whenever there is room.
+  rule "header arrives over the link"
+    !LINK_CREDIT_WAITS & (s = CHILD | HEADERS_BOTH_WAYS) & has_room(s)
+  ==>
+  var d: descriptor;
+  begin
+    undefine d;
+    d.kind := HEADER;
+    d.link_copy := false;
+    push(s, d);
+  end;
 end;
 
 -- software on a child host reads the configuration
@@ -352,7 +378,7 @@ end;
 function head_can_leave(s: switch_t): boolean;
 begin
   switch ingress[s].slot[0].kind
-  case HEADER: return s = CHILD | !header_entry[s].valid;
+  case HEADER: return !ingress[s].slot[0].link_copy | !header_entry[s].valid;
   case CONFIG: return DROP_READS | responses < RESPONSE_SLOTS;
   else return !held[s].valid;
   end;
@@ -370,8 +396,8 @@ ruleset s: switch_t do
     pop(s);
     switch d.kind
     case HEADER:
-      -- host A always takes the copy, so the child needs no entry for it
-      if s = PARENT then
+      -- hosts take their copies at once
+      if d.link_copy then
         header_entry[s].valid := true;
         undefine header_entry[s].barrier;
         undefine header_entry[s].epoch;
@@ -408,10 +434,10 @@ ruleset s: switch_t; p: port_t; release: boolean do
       alias e: kept_entry[s] do
         e.remaining[p] := false;
         if p = LINK then
+          undefine d;
           d.kind := RELEASE;
           d.barrier := e.barrier;
           d.epoch := e.epoch;
-          undefine d.member;
           push(other(s), d);
         else
           assert port_in_barrier(p, e.barrier) "release to a port outside the barrier";
@@ -432,6 +458,7 @@ ruleset s: switch_t; p: port_t; release: boolean do
         if p = LINK then
           undefine d;
           d.kind := HEADER;
+          d.link_copy := false;
           push(other(s), d);
         end;
         left := exists q: port_t do e.remaining[q] endexists;
