@@ -2580,6 +2580,152 @@ package mre_bench_pkg;
       finish_checks();
     endtask
 
+    // Copies that leave a slice from the given ports.
+    function longint copies_from(int slice, int ports[4]);
+      longint total = 0;
+      foreach (ports[j]) total += copies_to[64 * slice + ports[j]];
+      return total;
+    endfunction
+
+    task wait_parked(int parked, int limit, string what);
+      int waited = 0;
+      bit done = 1'b0;
+      wait_all_sent();
+      while (!done && waited < limit) begin
+        step();
+        waited++;
+        done = 1'b1;
+        for (int k = 0; k < SLICES; k++) if (model.pending_headers(k) != parked) done = 1'b0;
+      end
+      for (int k = 0; k < SLICES; k++)
+        if (model.pending_headers(k) != parked)
+          bench_error($sformatf("%s: slice %0d has %0d headers still due, not the %0d that wait", what, k,
+                                model.pending_headers(k), parked));
+    endtask
+
+    // One output of every slice has no credit. Headers that wait for it stay in their entries, and headers to
+    // other outputs must pass them. With 'spare' header entries left (all but the kept one and those holding
+    // waiting headers), headers of one copy each pass at 'spare' every four cycles, one a cycle from four on,
+    // and a lone header still gives its first copy within the latency limit. With no spare entry the queue
+    // stops until a credit of the held output returns.
+    task test_held_output();
+      int held = random_port();
+      int shared_port = random_port(64'd1 << held);
+      int open_ports[4];
+      bit [63:0] used = (64'd1 << held) | (64'd1 << shared_port);
+      int window = 400;
+      int parked = 0;
+      longint shared_before[4];
+      longint shared_sent = 0;
+      longint open_before[4];
+      start();
+      return_min = 1;
+      return_max = 3;
+      foreach (open_ports[j]) begin
+        open_ports[j] = random_port(used);
+        used[open_ports[j]] = 1'b1;
+      end
+      write_group(0, 400, plain_entry(64'd1 << held));
+      write_group(1, 401, plain_entry((64'd1 << held) | (64'd1 << shared_port)));
+      foreach (open_ports[j]) write_group(j, 402 + j, plain_entry(64'd1 << open_ports[j]));
+      read_group(0, 400, 0, 0);
+      read_group(1, 401, 0, 1);
+      for (int k = 0; k < SLICES; k++) read_group(k, 402 + k, 0, k);
+      settle();
+
+      // the held output's credits are spent
+      for (int k = 0; k < SLICES; k++) begin
+        hold_return[64 * k + held] = 1'b1;
+        repeat (CREDIT_DEPTH) send_header(k, 400);
+      end
+      for (int k = 0; k < SLICES; k++) wait_outstanding(64 * k + held, CREDIT_DEPTH, 300);
+      run(10);
+
+      // Waiting headers fill all but four of the header entries. Half of them also go to a port with
+      // credit, whose copies must leave.
+      for (int k = 0; k < SLICES; k++) shared_before[k] = copies_to[64 * k + shared_port];
+      for (int i = 0; i < ACTIVE_ENTRIES - 5; i++) begin
+        for (int k = 0; k < SLICES; k++) send_header(k, 400 + i % 2);
+        shared_sent += i % 2;
+      end
+      parked = ACTIVE_ENTRIES - 5;
+      wait_parked(parked, 300, "waiting headers");
+      for (int c = 0; c < 100; c++) begin
+        bit done = 1'b1;
+        for (int k = 0; k < SLICES; k++)
+          if (copies_to[64 * k + shared_port] - shared_before[k] < shared_sent) done = 1'b0;
+        if (done) break;
+        step();
+      end
+      for (int k = 0; k < SLICES; k++)
+        if (copies_to[64 * k + shared_port] - shared_before[k] != shared_sent)
+          bench_error($sformatf("slice %0d sent %0d copies to port %0d beside the held output, not %0d", k,
+                                copies_to[64 * k + shared_port] - shared_before[k], shared_port, shared_sent));
+
+      // four spare header entries down to one
+      for (int spare = 4; spare >= 1; spare--) begin
+        longint counted[4];
+        longint expected = spare >= 4 ? window : longint'(spare) * window / 4;
+
+        // a lone header with the queue empty
+        for (int k = 0; k < SLICES; k++) begin
+          longint previous = accepted_count[k];
+          longint latency;
+          first_copy_edge[k] = -1;
+          send_header(k, 402 + random_below(4));
+          wait_accepted(k, previous);
+          while (first_copy_edge[k] < 0 && vif.edges < last_accept_edge[k] + 40) step();
+          latency = first_copy_edge[k] < 0 ? 40 : first_copy_edge[k] - last_accept_edge[k];
+          if (latency > 6)
+            bench_error($sformatf("slice %0d: header latency %0d cycles with %0d spare entries, the limit is 6", k,
+                                  latency, spare));
+          run(10);
+        end
+
+        // back-to-back headers to the open outputs
+        header_groups.delete();
+        foreach (open_ports[j]) header_groups.push_back(402 + j);
+        for (int k = 0; k < SLICES; k++) generator[k] = GEN_HEADERS;
+        run(100);
+        for (int k = 0; k < SLICES; k++) counted[k] = copies_from(k, open_ports);
+        run(window);
+        for (int k = 0; k < SLICES; k++) begin
+          longint copies = copies_from(k, open_ports) - counted[k];
+          $display("slice %0d: %0d copies to open outputs in %0d cycles with %0d spare entries", k, copies, window,
+                   spare);
+          if (copies < expected - 2)
+            bench_error($sformatf("slice %0d: %0d copies in %0d cycles with %0d spare entries, not %0d", k, copies,
+                                  window, spare, expected));
+        end
+        for (int k = 0; k < SLICES; k++) generator[k] = NO_GENERATOR;
+        wait_parked(parked, 800, "open outputs");
+
+        // one more waiting header
+        for (int k = 0; k < SLICES; k++) send_header(k, 400);
+        parked++;
+        wait_parked(parked, 100, "one more waiting header");
+      end
+
+      // no spare entry: a header to an open output waits for a credit of the held output
+      for (int k = 0; k < SLICES; k++) begin
+        open_before[k] = copies_from(k, open_ports);
+        send_header(k, 402 + k);
+      end
+      run(60);
+      for (int k = 0; k < SLICES; k++)
+        if (copies_from(k, open_ports) != open_before[k])
+          bench_error($sformatf("slice %0d passed a header with every header entry waiting", k));
+      for (int k = 0; k < SLICES; k++) allow_return[64 * k + held] = 1;
+      run(30);
+      for (int k = 0; k < SLICES; k++)
+        if (copies_from(k, open_ports) != open_before[k] + 1)
+          bench_error($sformatf("slice %0d did not pass its header once a credit of the held output came back", k));
+
+      for (int k = 0; k < SLICES; k++) hold_return[64 * k + held] = 1'b0;
+      settle();
+      finish_checks();
+    endtask
+
     task main();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -2621,6 +2767,7 @@ package mre_bench_pkg;
           "simultaneous": test_simultaneous();
           "release_race": test_release_race();
           "readback": test_readback();
+          "held_output": test_held_output();
           default: bench_error($sformatf("no test named %s", tests[t]));
         endcase
       end
