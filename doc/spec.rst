@@ -293,8 +293,8 @@ In return, a header that waits for an output without credit does not hold up
 headers to other outputs while a header entry is free. The limits are these.
 
 * The pick serves the oldest entry that has a remaining port with credit.
-  An entry whose remaining ports have no credit is passed over, and its
-  other ports are served as their credits allow, so a header waits in its
+  An entry is passed over while none of its remaining ports has credit, and
+  each of its ports is served once it has credit, so a header waits in its
   entry only for the outputs that lack credit.
 * A header leaves the queue while the free entries, less the one kept for
   releases, outnumber the headers in the address and read stages. Headers
