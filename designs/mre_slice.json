@@ -70,8 +70,7 @@
       "+test=credit",
       "+test=entries,release_race",
       "+test=owed,simultaneous",
-      "+test=queue",
-      "+test=held_output",
+      "+test=queue,held_output",
       "+test=barrier,empty_release",
       "+test=random +seed=1"
     ]
