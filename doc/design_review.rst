@@ -228,3 +228,74 @@ all fifteen runs pass. An entry marked planned has not been run yet.
      - tree stages: +52.4 ps at SS for the slice's two credit gates (run
        006) and +100.5 ps for the top's ``credit_up`` gate (run 007);
        sign-off timing passes at SS at both levels
+
+Reset distribution
+------------------
+
+The reset was changed after RTL freeze to reach every unit through two
+registers (``rst_n`` sampled by the port, then one register beside each unit
+and each slice's ``rst_n`` pin), because the raw reset crossing up to 240 um of
+the die was the worst path in run 005 and in the flat check of run 009. The
+changed design was read against the requirements by a reviewer with no part
+in it, looking for faults at reset edges, mode changes and scan shift, with
+simulations of its own. It confirmed the interface specification's reset
+table edge by edge (one-cycle resets and a low-high-low pattern included),
+every channel's state at a reset in mid-traffic, and the clock-gate enables.
+It found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - serious
+     - Each reset register has only QN, so an inverter drives the slice's
+       ``rst_n`` pin, and timing-driven placement adds buffers behind it. The
+       step that places the register under the pin stopped at the inverter,
+       so the top's layout could not pass global placement.
+     - The register and its inverter are placed under the pin before global
+       placement and held there through it; any other cell between register
+       and pin stops the stage.
+     - top global placement in the flow
+   * - R22
+     - serious
+     - The net to each slice's ``rst_n`` pin also fed the ``copy_valid`` and
+       ``desc_ready`` gates at the die's edges, about 160 um away. Placement
+       buffered it, and the estimated arrival at ``u_slice0/rst_n`` was
+       180 ps against a budget of 150 ps.
+     - The port handshakes take their reset term from a register of their
+       own (``handshake_reset_n``), so each slice pin's net is one register,
+       one inverter and a few microns of wire.
+     - flat timing at SS across the slice pins
+   * - R23
+     - serious
+     - The four-state reset check expected the partition handshakes known
+       from the first reset edge, but the units see the unknown reset
+       registers for two more edges, so the check failed on the RTL and its
+       bad-input case no longer showed anything.
+     - The check expects the top's port handshakes known from the first edge
+       and the partition handshakes once the units are in reset, two edges
+       later. Its bad-input case (``tok_valid`` without reset) is caught
+       again.
+     - ``make xcheck`` and ``make xcheck-test``
+   * - R24
+     - minor
+     - The integration notes still said that every edge with ``rst_n`` low
+       resets the engine and that credit pulses are ignored while it is low.
+     - The notes give the two cycles of latency and point to the interface
+       specification's table.
+     - none (documents)
+   * - R25
+     - minor
+     - The top's scan-shift test holds ``rst_n`` high so that a clock gate
+       whose test input misses ``scan_en`` cannot hide behind a gate opened by
+       reset. The units' resets now come from scan flops that carry the
+       shifted data, which weakens that guard. No netlist case was built to
+       show a fault that escapes.
+     - None yet. Listed as a weakness of the scan-shift test.
+     - not covered

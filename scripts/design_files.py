@@ -17,7 +17,7 @@ SHARED = ["mre_pkg.sv", "mre_fifo.sv", "mre_credit_counter.sv", "mre_clock_gate.
 
 BENCH_RUNS = ["+test=workload", "+test=header_latency", "+test=token_latency",
               "+test=reset", "+test=config,readback", "+test=order,age_order", "+test=credit",
-              "+test=entries,release_race", "+test=owed,simultaneous", "+test=queue",
+              "+test=entries,release_race", "+test=owed,simultaneous", "+test=queue,held_output",
               "+test=barrier,empty_release", "+test=random +seed=1"]
 
 MACRO_MODELS = ["sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"]

@@ -111,6 +111,75 @@ check crossing_$label "no negative $check slack across the slice pins" {
   list [expr {$slack >= 0}] [format "%.1f ps from %s to %s%s" $slack $from $to $note]
 }
 
+# The top's share of each slice port group at SS, measured as the slice's own
+# constraints count it: from the mean clock arrival at that slice's registers
+# to the first cell behind an input pin, or from the last cell before an output
+# pin to the capture less the setup uncertainty.
+set port_groups {
+  descriptor in 550 {desc_valid desc_data[*]}
+  credit in 740 {credit_return[*]}
+  reset in 150 {rst_n}
+  side in 750 {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}
+  ready out 675 {desc_ready}
+  copy out 675 {copy_valid copy_data[*]}
+  side out 750 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}
+}
+proc leaf_pins {pin direction inside} {
+  set found {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[get_property $other is_hierarchical] || [get_property $other direction] ne $direction} {
+      continue
+    }
+    if {[string match $inside/* [get_full_name $other]]} {
+      lappend found $other
+    }
+  }
+  $pins finish
+  return $found
+}
+proc pin_arrival {pin} {
+  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+if {$mode eq "func" && $corner eq "SS"} {
+  set period [expr {[get_property [get_clocks clk] period]}]
+  set register_times [clock_arrivals [register_clock_pins]]
+  foreach {group direction budget ports} $port_groups {
+    check budget_${group}_$direction "the top's share of slice $group ${direction}puts at most $budget ps" {
+      set worst {}
+      foreach slice $::slices {
+        set times [dict values [dict filter $register_times key $slice/*]]
+        set slice_mean [mean $times]
+        foreach port $ports {
+          foreach pin [get_pins $slice/$port] {
+            if {$direction eq "in"} {
+              foreach load [leaf_pins $pin input $slice] {
+                set outside [expr {[pin_arrival $load] - $slice_mean}]
+                if {![llength $worst] || $outside > [lindex $worst 0]} {
+                  set worst [list $outside [get_full_name $pin]]
+                }
+              }
+            } else {
+              foreach driver [leaf_pins $pin output $slice] {
+                set required [expr {[pin_arrival $driver] + [get_property $driver slack_max]}]
+                set outside [expr {$period + $slice_mean - 30.0 - $required}]
+                if {![llength $worst] || $outside > [lindex $worst 0]} {
+                  set worst [list $outside [get_full_name $pin]]
+                }
+              }
+            }
+          }
+        }
+      }
+      if {![llength $worst]} {
+        error "no leaf pin behind the slices' $group ${direction}puts"
+      }
+      list [expr {[lindex $worst 0] <= $budget}] [format "%.0f ps at %s" {*}$worst]
+    }
+  }
+}
+
 check clock_arrival_$label "slice and top registers' mean arrivals within $arrival_limit ps" {
   set arrivals [clock_arrivals [register_clock_pins]]
   set slice_times {}
