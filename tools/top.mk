@@ -50,7 +50,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).digest
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(SLICE_ABSTRACT),$(SYNTH_DIR)/mre_top.digest $(SLICE_DIR)/abstract.digest))
-$(eval $(call top_stage,power_grid,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/floorplan.digest))
+$(eval $(call top_stage,power_grid,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/floorplan.digest flow/top/bumps.tcl))
 $(eval $(call top_stage,scan_swap,$(TOP_DIR)/power_grid.odb,$(TOP_DIR)/power_grid.digest))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/scan_swap.digest))
 $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/global_place.digest))
