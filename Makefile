@@ -21,7 +21,8 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top top-synth ci floorplan-check floorplan-check-test pictures signoff
+.PHONY: top top-synth ci floorplan-check floorplan-check-test feed-points feed-points-check feed-points-test
+.PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
 all: slice top
@@ -58,6 +59,17 @@ floorplan-check: $(SLICE_DIR)/detail_place.odb
 
 floorplan-check-test: $(SLICE_DIR)/detail_place.odb
 	sh tests/floorplan/run.sh
+
+# The top's feed points in its sign-off configuration, copied from the power
+# grid stage's report. The check fails when the two differ.
+feed-points: build/mre_top/power_grid.odb
+	python3 scripts/feed_points.py
+
+feed-points-check: build/mre_top/power_grid.odb
+	python3 scripts/feed_points.py --check
+
+feed-points-test: build/mre_top/power_grid.odb
+	sh tests/feed_points/run.sh
 
 clean-slice:
 	rm -rf $(SLICE_DIR) $(SYNTH_DIR)/mre_slice.*

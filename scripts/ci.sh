@@ -44,6 +44,9 @@ step floorplan-check-bad-inputs make floorplan-check-test
 signoff_step slice-early signoff/mre_slice.toml --early build/mre_slice/global_place.def
 step top-synthesis make top-synth
 step slice-abstract make slice-abstract
+step top-power-grid make top-power-grid
+step feed-points make feed-points-check
+step feed-points-bad-inputs make feed-points-test
 signoff_step top-early signoff/mre_top.toml --early build/synth/mre_top.v \
   -D slice_lef=build/mre_slice/abstract.lef -D slice_slow=build/mre_slice/abstract_SS.lib \
   -D slice_typical=build/mre_slice/abstract_TT.lib -D slice_fast=build/mre_slice/abstract_FF.lib
