@@ -33,7 +33,7 @@ VIEWS = SLICE_NETLIST=$(SLICE_VIEW_NETLIST) TOP_NETLIST=$(TOP_VIEW_NETLIST) \
   $(foreach corner,SS TT FF,SLICE_SPEF_$(corner)=$(SLICE_SPEF_$(corner)) TOP_SPEF_$(corner)=$(TOP_SPEF_$(corner)))
 
 TARGET_CHECKS := targets-cells targets-outline targets-ir targets-flat targets-clock-tree targets-power
-.PHONY: targets $(TARGET_CHECKS) targets-placed-views targets-activity targets-test
+.PHONY: targets $(TARGET_CHECKS) targets-placed-views targets-activity targets-test targets-grid-ir
 
 targets: $(TARGET_CHECKS)
 
@@ -73,6 +73,17 @@ SLICE_REPORT ?= $(SLICE_SIGNOFF)/report.json
 TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
 targets-ir:
 	SLICE_REPORT=$(SLICE_REPORT) TOP_REPORT=$(TOP_REPORT) tclsh scripts/targets/ir_sum.tcl
+
+# Static drop of the top's grid alone at each feed pitch, a figure and not a
+# check. It runs in openroad, which read sign-off's figure on run 009's layout
+# within 0.1 mV, where laypnr's analyze_power_grid read 40% less at the slices.
+GRID_IR_PITCHES ?= 50 100
+targets-grid-ir:
+	@mkdir -p $(TARGETS_DIR)/grid_ir
+	GRID_IR_DEF=$(TOP_VIEW_DEF) GRID_IR_LEFS=$(SLICE_VIEW_LEF) GRID_IR_PITCHES="$(GRID_IR_PITCHES)" \
+	  GRID_IR_OUT=$(TARGETS_DIR)/grid_ir openroad -threads 4 -exit -no_splash scripts/targets/grid_ir.tcl \
+	  > $(TARGETS_DIR)/grid_ir/log.txt 2>&1; status=$$?; \
+	  test $$status = 0 && cat $(TARGETS_DIR)/grid_ir/summary.txt || tail -3 $(TARGETS_DIR)/grid_ir/log.txt; exit $$status
 
 # Flat timing and clock trees, in sta sessions two at a time
 targets-flat:
