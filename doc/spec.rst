@@ -565,7 +565,10 @@ total                                       5,833
 
 At 52% the column would be 76 um wide. We make it 85 um (47%), which leaves
 each strip 17.4 um between the macros (85 less 2 x 8.36 and 33.44, halved),
-and room for the 1,808 side-port wires of the four slices. The token switch,
+and room for the 1,808 side-port wires of the four slices. The floorplan
+script sizes the column in the same way from the synthesized cells, so with
+the top's 24,800 cells of the first full synthesis (see `Die`_) the column is
+108.5 um wide and each strip about 29 um. The token switch,
 configuration decoder and up-tree output sit at the north end, at the height
 of the slices' side ports, and ``credit_up`` enters at the south end. The top
 routes the outer slices' side ports over the inner slices on M6 and M7, about

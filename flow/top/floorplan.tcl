@@ -200,8 +200,14 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  set iterm ""
   if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq $slice_master} {
     set iterm [lindex $iterms 0]
+  } elseif {[regexp {^(copy_valid|desc_ready)\[(\d)\]$} $name -> pin slice]} {
+    # These pass the top's reset gate, so they go over their slice's pin by name.
+    set iterm [[$block findInst u_slice$slice] findITerm $pin]
+  }
+  if {$iterm ne ""} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set slice_box [[$iterm getInst] getBBox]
