@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/fpcheck/test
 : "${PLATFORM_DIR:=${FLOW_HOME:-}/platforms/asap7}"
 export PLATFORM_DIR
-unset FLOORPLAN_TARGETS FLOW_SCRIPTS
+unset FLOW_SCRIPTS
 
 # A copy, so that a layout run in the meantime can't change the input halfway
 rm -rf "$work"
@@ -89,13 +89,14 @@ if "$root/tests/floorplan/make_bad.sh" "$good" "$work/cases"; then
   done <<EOF
 bank0_rotated macro_bank0 keepout_bank0
 cell_in_keepout keepout_bank1
-chain_broken scan_chain_3 scan_coverage scan_balance
-chain_shortcut scan_coverage scan_balance
+chain_broken scan_chains scan_coverage
+chain_shortcut scan_coverage
 copy_pin_south pins_copy
 enable_from_reset scan_enable
-plain_flop scan_flops
+plain_flop scan_coverage
 side_pin_layer pins_side
-wide_core utilisation core_aspect macro_bank1
+side_pin_low pins_side
+wide_core utilization macro_bank1
 EOF
   for def in "$work"/cases/*.def; do
     name=$(basename "$def" .def)
@@ -109,9 +110,6 @@ fi
 FLOORPLAN_DEF=$work/missing.def run_check missing_def
 expect missing_def includes design_read
 
-FLOORPLAN_DEF=$good FLOORPLAN_TARGETS=$work/missing_targets.tcl run_check missing_targets
-expect missing_targets includes targets
-
 mkdir -p "$work/flow_m6"
 cp "$root"/flow/slice/*.tcl "$work/flow_m6/"
 sed -i 's/-signal M1-M5/-signal M1-M6/' "$work"/flow_m6/*.tcl
@@ -123,6 +121,12 @@ cp "$root"/flow/slice/*.tcl "$work/flow_unparsed/"
 sed -i 's/^set_routing_layers .*/set_routing_layers -signal M1-M5 -clock/' "$work"/flow_unparsed/*.tcl
 FLOORPLAN_DEF=$good FLOW_SCRIPTS=$work/flow_unparsed run_check routing_unparsed
 expect routing_unparsed exact routing_layers
+
+mkdir -p "$work/flow_utilization"
+cp "$root"/flow/slice/*.tcl "$work/flow_utilization/"
+sed -i 's/^set utilisation 0.52$/set utilisation 0.60/' "$work/flow_utilization/floorplan.tcl"
+FLOORPLAN_DEF=$good FLOW_SCRIPTS=$work/flow_utilization run_check utilization_setting
+expect utilization_setting exact utilization
 
 mkdir -p "$work/flow_no_halo"
 cp "$root"/flow/slice/*.tcl "$work/flow_no_halo/"
