@@ -54,10 +54,10 @@ signoff: all
 	bash scripts/signoff.sh
 
 floorplan-check: $(SLICE_DIR)/detail_place.odb
-	FLOORPLAN_DEF=$(SLICE_DIR)/detail_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(SLICE_DIR)/detail_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 floorplan-check-test: $(SLICE_DIR)/detail_place.odb
-	sh tests/floorplan/run.sh
+	LAYOUT="$(LAYOUT)" sh tests/floorplan/run.sh
 
 clean-slice:
 	rm -rf $(SLICE_DIR) $(SYNTH_DIR)/mre_slice.*

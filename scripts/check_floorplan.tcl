@@ -1,6 +1,5 @@
 # Floorplan and scan check of the placed slice
 
-package require fileutil
 set flow_dir [expr {[info exists env(FLOW_SCRIPTS)] ? $env(FLOW_SCRIPTS) : "[file dirname [info script]]/../flow/slice"}]
 
 # Targets
@@ -21,18 +20,19 @@ set pin_groups {
 set routing_layers {M1 M2 M3 M4 M5}
 set chains 8
 
-# Each body returns what it measured, then the faults it found. An error in
-# the body means the item could not be measured, which fails it.
+# Each body ends with what it measured and adds what it finds wrong to faults.
+# An error in the body means the item could not be measured, which fails it.
 set passed 0
 set failed 0
 proc check {name target body} {
-  set broken [catch {uplevel 1 $body} result]
-  set text [expr {$broken ? "not measured: [lindex [split $result \n] 0]" : [lindex $result 0]}]
-  set faults [expr {$broken ? "error" : [lrange $result 1 end]}]
-  if {!$broken && [llength $faults]} {
-    append text ", [llength $faults] wrong: [join [lrange $faults 0 2] ", "][expr {[llength $faults] > 3 ? ", ..." : ""}]"
+  set ::faults {}
+  if {[catch {uplevel 1 $body} text]} {
+    set text "not measured: [lindex [split $text \n] 0]"
+    lappend ::faults error
+  } elseif {[llength $::faults]} {
+    append text ", [llength $::faults] wrong: [join [lrange $::faults 0 2] ", "][expr {[llength $::faults] > 3 ? ", ..." : ""}]"
   }
-  set ok [expr {![llength $faults]}]
+  set ok [expr {![llength $::faults]}]
   incr ::[expr {$ok ? "passed" : "failed"}]
   puts "[expr {$ok ? "PASS" : "FAIL"}] $name $text; target $target"
 }
@@ -42,9 +42,14 @@ proc finish {} {
   exit [expr {$::failed > 0 || $::passed == 0}]
 }
 
+proc contents {path} {
+  set channel [open $path]
+  try {read $channel} finally {close $channel}
+}
+
 # A plain numeric setting of the floorplan script
 proc flow_setting {name} {
-  set values [regexp -all -line -inline "^\\s*set\\s+$name\\s+(\\S+)\\s*$" [fileutil::cat $::flow_dir/floorplan.tcl]]
+  set values [regexp -all -line -inline "^\\s*set\\s+$name\\s+(\\S+)\\s*$" [contents $::flow_dir/floorplan.tcl]]
   if {[llength $values] != 2 || ![string is double -strict [lindex $values 1]]} {
     error "no single numeric 'set $name' in the floorplan script"
   }
@@ -66,13 +71,13 @@ check design_read "the placed mre_slice" {
   set platform $env(PLATFORM_DIR)
   if {![file readable $env(FLOORPLAN_DEF)]} {error "no DEF $env(FLOORPLAN_DEF)"}
   set macro_lefs [lsort -unique [lmap spec [dict values $macros] {string cat $platform/lef/ [lindex $spec 0] .lef}]]
-  foreach lef [concat [glob $platform/lef/asap7_tech_1x_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] $macro_lefs] {
+  foreach lef [concat [glob $platform/lef/asap7_tech_1x_*.lef] [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef] $macro_lefs] {
     read_lef $lef
   }
   read_def $env(FLOORPLAN_DEF)
   if {[[ord::get_db_block] getName] ne "mre_slice"} {error "the DEF holds [[ord::get_db_block] getName]"}
   set block [ord::get_db_block]
-  list "$env(FLOORPLAN_DEF), [llength [$block getInsts]] instances"
+  set measured "$env(FLOORPLAN_DEF), [llength [$block getInsts]] instances"
 }
 if {![info exists block]} {finish}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -90,10 +95,9 @@ check utilization "$utilization +- $utilization_tolerance% with cells, taps and 
   }
   set measured [expr {100 * $area / [$core dx] / double([$core dy])}]
   set setting [expr {100 * [flow_setting utilisation]}]
-  set faults {}
   if {abs($measured - $utilization) > $utilization_tolerance} {lappend faults "measured"}
   if {abs($setting - $utilization) > 0.01} {lappend faults "floorplan setting"}
-  list [format "%.1f%% of the core, floorplan setting %s%%" $measured $setting] {*}$faults
+  set measured [format "%.1f%% of the core, floorplan setting %s%%" $measured $setting]
 }
 
 # Macros, and keep-outs as deep as the floorplan's pin_halo in front of their
@@ -105,13 +109,12 @@ dict for {key spec} $macros {
     set box [$inst getBBox]
     set gaps [list west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
       south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
-    set faults {}
     if {[$inst getOrient] ne $orientation} {lappend faults "orientation"}
     foreach side $sides {
       set gap [um [dict get $gaps $side]]
       if {$gap < 0 || $gap > $macro_step} {lappend faults "$side gap $gap um"}
     }
-    list "[$inst getName] [$inst getOrient]" {*}$faults
+    set measured "[$inst getName] [$inst getOrient]"
   }
 
   check keepout_$key "no cell within the floorplan's pin_halo of the pin edge" {
@@ -121,7 +124,6 @@ dict for {key spec} $macros {
     set edge [dict get {R0 west MY east} [$inst getOrient]]
     set left [expr {$edge eq "east" ? [$box xMax] : [$box xMin] - $depth}]
     set right [expr {$left + $depth}]
-    set faults {}
     if {$left < [$core xMin] || $right > [$core xMax]} {lappend faults "outside the core"}
     foreach other [$block getInsts] {
       set cell [$other getBBox]
@@ -130,7 +132,7 @@ dict for {key spec} $macros {
         lappend faults [$other getName]
       }
     }
-    list "[um $depth] um from x [um $left] to [um $right], $edge of the macro" {*}$faults
+    set measured "[um $depth] um from x [um $left] to [um $right], $edge of the macro"
   }
 }
 
@@ -142,41 +144,35 @@ dict for {group spec} $pin_groups {
     set floor [expr {$above eq "" ? [$die yMin] : [[[macro $above] getBBox] yMax]}]
     set ports [get_ports $patterns]
     incr grouped [llength $ports]
-    set faults {}
     foreach port $ports {
-      foreach bpin [[sta::sta_to_db_port $port] getBPins] {
-        foreach box [$bpin getBoxes] {
-          set place [expr {[$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" :
-            [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
-          lappend place [[$box getTechLayer] getName]
-          if {$place ne [list $edge $layer] || [$box yMin] < $floor} {
-            lappend faults "[get_full_name $port] on $place at y [um [$box yMin]]"
-          }
+      foreach box [concat {*}[lmap bpin [[sta::sta_to_db_port $port] getBPins] {$bpin getBoxes}]] {
+        set place [expr {[$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" :
+          [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
+        lappend place [[$box getTechLayer] getName]
+        if {$place ne [list $edge $layer] || [$box yMin] < $floor} {
+          lappend faults "[get_full_name $port] on $place at y [um [$box yMin]]"
         }
       }
     }
-    list "[llength $ports] ports" {*}$faults
+    set measured "[llength $ports] ports"
   }
 }
 
 check pins_grouped "every signal port in exactly one group" {
   set signal [llength [get_ports -filter "direction == input || direction == output"]]
-  set faults {}
   if {$grouped != $signal} {lappend faults "port count"}
-  list "$grouped ports in groups, $signal signal ports" {*}$faults
+  set measured "$grouped ports in groups, $signal signal ports"
 }
 
 # Routing layers: every setting in the flow scripts, and the supply wires
 check routing_layers "signals on [lindex $routing_layers 0]-[lindex $routing_layers end], clocks and supply within it" {
-  set signal "-signal [lindex $routing_layers 0]-[lindex $routing_layers end]"
-  set faults {}
   set layers {}
   set settings 0
   foreach script [glob $flow_dir/*.tcl] {
-    set text [fileutil::cat $script]
+    set text [contents $script]
     foreach line [regexp -all -line -inline {^\s*set_routing_layers\s.*$} $text] {
       incr settings
-      if {![regexp "^\\s*set_routing_layers ${signal}( -clock M\\d+-M\\d+)?\\s*$" $line]} {
+      if {![regexp "^\\s*set_routing_layers -signal [lindex $routing_layers 0]-[lindex $routing_layers end]( -clock M\\d+-M\\d+)?\\s*$" $line]} {
         lappend faults "[file tail $script]: [string trim $line]"
       }
     }
@@ -192,7 +188,7 @@ check routing_layers "signals on [lindex $routing_layers 0]-[lindex $routing_lay
   foreach layer [lsort -unique $layers] {
     if {$layer ni $routing_layers} {lappend faults "layer $layer"}
   }
-  list "$settings set_routing_layers, layers [lsort -unique $layers]" {*}$faults
+  set measured "$settings set_routing_layers, layers [lsort -unique $layers]"
 }
 
 # Cells whose PIN a net reaches through buffers and inverters, and output
@@ -217,7 +213,6 @@ proc reach {net pin ports {inverted 0}} {
 
 set chain_of [dict create]
 check scan_chains "$chains chains, each from scan_in\[i\] to scan_out\[i\]" {
-  set faults {}
   if {[llength [get_ports scan_in*]] != $chains} {lappend faults "[llength [get_ports scan_in*]] scan inputs"}
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -235,27 +230,25 @@ check scan_chains "$chains chains, each from scan_in\[i\] to scan_out\[i\]" {
     }
     lappend lengths $length
   }
-  list "lengths [join $lengths " "]" {*}$faults
+  set measured "lengths [join $lengths " "]"
 }
 
 check scan_coverage "every flop a scan flop on exactly one chain" {
   set flops [get_cells -filter "ref_name =~ *DFF* || ref_name =~ SDF* || ref_name =~ DHL* || ref_name =~ DLL*"]
-  set faults {}
   foreach flop $flops {
     if {![dict exists $chain_of [sta::sta_to_db_inst $flop]]} {lappend faults "[get_full_name $flop] ([get_property $flop ref_name])"}
   }
-  list "[dict size $chain_of] of [llength $flops] flops on a chain" {*}$faults
+  set measured "[dict size $chain_of] of [llength $flops] flops on a chain"
 }
 
 check scan_enable "SE of every scan flop and clock gate from scan_en, through buffers or inverter pairs" {
   set enabled [reach [[$block findBTerm scan_en] getNet] SE {}]
   set cells [get_cells -filter "ref_name =~ SDFH* || ref_name =~ ICG*"]
-  set faults {}
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
     if {![dict exists $enabled $inst] || [dict get $enabled $inst]} {lappend faults "[get_full_name $cell]/SE"}
   }
-  list "[llength $cells] SE pins" {*}$faults
+  set measured "[llength $cells] SE pins"
 }
 
 finish

@@ -7,6 +7,7 @@ good=$1
 out=$2
 : "${PLATFORM_DIR:=$FLOW_HOME/platforms/asap7}"
 export PLATFORM_DIR
+: "${LAYOUT:=openroad -no_splash -exit}"
 if [ ! -r "$good" ]; then
   echo "no DEF $good" >&2
   exit 1
@@ -15,7 +16,7 @@ mkdir -p "$out"
 for case in "$root"/tests/cases/floorplan/*.tcl; do
   name=$(basename "$case" .tcl)
   GOOD_DEF=$good CASE=$case BAD_DEF=$out/$name.def \
-    openroad -exit -no_splash "$root/tests/floorplan/edit_def.tcl" > "$out/$name.log" 2>&1 || {
+    $LAYOUT "$root/tests/floorplan/edit_def.tcl" > "$out/$name.log" 2>&1 || {
     echo "case $name: the edit failed, see $out/$name.log" >&2
     exit 1
   }

@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/fpcheck/test
 : "${PLATFORM_DIR:=${FLOW_HOME:-}/platforms/asap7}"
 export PLATFORM_DIR
+: "${LAYOUT:=openroad -no_splash -exit}"
+export LAYOUT
 unset FLOW_SCRIPTS
 
 # A copy, so that a layout run in the meantime can't change the input halfway
@@ -27,7 +29,7 @@ result() {
 
 # run_check NAME, with the check's inputs in the environment
 run_check() {
-  openroad -exit -no_splash "$root/scripts/check_floorplan.tcl" > "$work/$1.txt" 2>&1
+  $LAYOUT "$root/scripts/check_floorplan.tcl" > "$work/$1.txt" 2>&1
   echo $? > "$work/$1.status"
 }
 
