@@ -7,7 +7,7 @@ set out_dir [setting CLOCK_OUT build/targets/clock_tree]
 set levels [setting CLOCK_LEVELS {slice top}]
 set corners [setting CLOCK_CORNERS {SS TT FF}]
 
-# Under tclsh the script runs itself in sta, once for each level and corner.
+# Under tclsh the script runs itself in the timer, once for each level and corner.
 if {[info commands link_design] eq ""} {
   set runs {}
   foreach level $levels {

@@ -49,7 +49,7 @@ proc readable {path} {
   return $path
 }
 
-# Kit and macro LEFs, then one level's DEF, in openroad
+# Kit and macro LEFs, then one level's DEF
 proc read_layout {def_file extra_lefs} {
   set platform [setting PLATFORM_DIR]
   read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
@@ -85,10 +85,10 @@ proc examples {items} {
   return $text
 }
 
-# Runs a script in sta once for each session, two at a time, with the
-# session's settings in the environment, then prints and counts what the
-# sessions found. Each session writes its result lines to NAME.results in the
-# output folder.
+# Runs a script in the timer (STA, a command with its options) once for each
+# session, two at a time, with the session's settings in the environment, then
+# prints and counts what the sessions found. Each session writes its result
+# lines to NAME.results in the output folder.
 proc run_sessions {script out_dir sessions} {
   file mkdir $out_dir
   set running {}
@@ -98,7 +98,7 @@ proc run_sessions {script out_dir sessions} {
       set ::env($key) $value
     }
     set ::env(SESSION) $name
-    lappend running [open "|[list [setting STA sta] -no_splash -exit $script >& $out_dir/$name.log]" w]
+    lappend running [open "|[list {*}[setting STA sta] -no_splash -exit $script >& $out_dir/$name.log]" w]
     if {[llength $running] == 2} {
       set running [lassign $running channel]
       catch {close $channel}

@@ -1,4 +1,4 @@
-# Timing sessions in sta: kit views of one corner, the levels' netlists and
+# Timing sessions: kit views of one corner, the levels' netlists and
 # parasitics, and clock measurements
 
 suppress_msg 1212
@@ -20,8 +20,9 @@ proc read_corner {corner} {
   }
 }
 
-# Parasitics of a level. The timer's path divider follows the file's while it
-# is read, because sign-off writes a flat layout's names with '|'.
+# Parasitics of a level. Sign-off writes a flat layout's names with '|', so
+# OpenSTA's path divider follows the file's while it is read. The router's
+# timer takes the divider from the file and has no such command.
 proc read_parasitics {file {path ""}} {
   set channel [open [readable $file]]
   set divider /
@@ -31,13 +32,18 @@ proc read_parasitics {file {path ""}} {
     }
   }
   close $channel
-  sta::set_path_divider $divider
+  set follow [expr {[info commands sta::set_path_divider] ne ""}]
+  if {$follow} {
+    sta::set_path_divider $divider
+  }
   if {$path eq ""} {
     read_spef $file
   } else {
     read_spef -path $path $file
   }
-  sta::set_path_divider /
+  if {$follow} {
+    sta::set_path_divider /
+  }
 }
 
 # Drivers without parasitics, less tie cells and pins that drive nothing

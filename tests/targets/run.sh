@@ -7,6 +7,7 @@ cd "$root"
 work=build/targets/test
 : "${PLATFORM_DIR:=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}"
 export PLATFORM_DIR
+: "${LAYOUT:=openroad -no_splash -exit}"
 slice_def=${SLICE_VIEW_DEF:-build/mre_slice/detail_place.def}
 top_def=${TOP_VIEW_DEF:-build/mre_top/detail_place.def}
 slice_lef=${SLICE_VIEW_LEF:-build/mre_slice/abstract.lef}
@@ -73,7 +74,7 @@ run() {
 
 make_def() {
   GOOD_DEF=$1 EXTRA_LEFS=${3:-} CASE=$2 BAD_DEF=$work/cases/$2.def \
-    openroad -exit -no_splash tests/targets/edit_def.tcl > "$work/cases/$2.log" 2>&1 \
+    $LAYOUT tests/targets/edit_def.tcl > "$work/cases/$2.log" 2>&1 \
     || echo "the edit $2 failed, see $work/cases/$2.log"
 }
 
@@ -81,11 +82,11 @@ make_def() {
 for case in slvt_heavy ungated; do
   make_def "$slice_def" $case
 done
-CELLS_DEF=$slice_def run $work/cells_good openroad -exit -no_splash scripts/targets/cell_checks.tcl
+CELLS_DEF=$slice_def run $work/cells_good $LAYOUT scripts/targets/cell_checks.tcl
 expect cells_good $work/cells_good pass '!slvt_share_mre_slice' '!gated_flops_mre_slice'
-CELLS_DEF=$work/cases/slvt_heavy.def run $work/slvt_heavy openroad -exit -no_splash scripts/targets/cell_checks.tcl
+CELLS_DEF=$work/cases/slvt_heavy.def run $work/slvt_heavy $LAYOUT scripts/targets/cell_checks.tcl
 expect slvt_heavy $work/slvt_heavy fail slvt_share_mre_slice '!gated_flops_mre_slice'
-CELLS_DEF=$work/cases/ungated.def run $work/ungated openroad -exit -no_splash scripts/targets/cell_checks.tcl
+CELLS_DEF=$work/cases/ungated.def run $work/ungated $LAYOUT scripts/targets/cell_checks.tcl
 expect ungated $work/ungated fail gated_flops_mre_slice '!slvt_share_mre_slice'
 
 # Outline, pins and layers of the top. The placed top has no routes, so
@@ -94,7 +95,7 @@ for case in channel_wide slices_swapped slice_unmirrored descriptor_north route_
   make_def "$top_def" $case "$slice_lef"
 done
 outline() {
-  OUTLINE_DEF=$2 SLICE_LEF=$slice_lef run $work/$1 openroad -exit -no_splash scripts/targets/top_outline.tcl
+  OUTLINE_DEF=$2 SLICE_LEF=$slice_lef run $work/$1 $LAYOUT scripts/targets/top_outline.tcl
 }
 outline outline_good "$top_def"
 expect outline_good $work/outline_good fail '!slice_row' '!slice_orientation' '!pins_crossbar' '!pins_copy' signal_route_layers
@@ -159,7 +160,7 @@ power_check() {
   POWER_RUN_LOG=$2 BUSY_SAIF=$power/busy.saif IDLE_SAIF=$3 POWER_OUT=$work/$1.sessions \
     POWER_SLICE_NETLIST=${POWER_SLICE_NETLIST:-$placed/mre_slice.v} POWER_TOP_NETLIST=${POWER_TOP_NETLIST:-$placed/mre_top.v} \
     POWER_SLICE_SPEF=${POWER_SLICE_SPEF:-$placed/mre_slice.spef} POWER_TOP_SPEF=${POWER_TOP_SPEF:-$placed/mre_top.spef} \
-    run $work/$1 tclsh scripts/targets/idle_power.tcl
+    STA=sta run $work/$1 tclsh scripts/targets/idle_power.tcl
 }
 sed 's/^BENCH PASS/BENCH FAIL (1 errors)/' $power/workload.log > $work/workload_failed.log
 power_check workload_failed $work/workload_failed.log $power/idle.saif
