@@ -5,6 +5,7 @@
 TARGETS_DIR := build/targets
 TARGET_VIEWS ?= final
 TARGET_LAYOUT := laypnr -threads 2 -no_splash -exit
+TARGET_TIMER := laypnr -threads 2
 
 SLICE_SIGNOFF ?= build/signoff/mre_slice
 TOP_SIGNOFF ?= build/signoff/mre_top
@@ -54,18 +55,18 @@ targets-flat targets-clock-tree targets-activity targets-power: targets-placed-v
 endif
 
 # Vt mix and clock gating, from each level's DEF, and the top's outline, slice
-# row, pin edges and layers. openroad's own messages go to the log.
+# row, pin edges and layers. laypnr's own messages go to the log.
 targets-cells:
 	@mkdir -p $(TARGETS_DIR)
-	CELLS_DEF=$(SLICE_VIEW_DEF) openroad -exit -no_splash scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_slice.log 2>&1; \
+	CELLS_DEF=$(SLICE_VIEW_DEF) $(TARGET_LAYOUT) scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_slice.log 2>&1; \
 	  slice=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/cells_slice.log; \
-	  CELLS_DEF=$(TOP_VIEW_DEF) CELLS_LEFS=$(SLICE_VIEW_LEF) openroad -exit -no_splash scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_top.log 2>&1; \
+	  CELLS_DEF=$(TOP_VIEW_DEF) CELLS_LEFS=$(SLICE_VIEW_LEF) $(TARGET_LAYOUT) scripts/targets/cell_checks.tcl > $(TARGETS_DIR)/cells_top.log 2>&1; \
 	  top=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/cells_top.log; \
 	  test $$slice = 0 -a $$top = 0
 
 targets-outline:
 	@mkdir -p $(TARGETS_DIR)
-	OUTLINE_DEF=$(TOP_VIEW_DEF) SLICE_LEF=$(SLICE_VIEW_LEF) openroad -exit -no_splash scripts/targets/top_outline.tcl \
+	OUTLINE_DEF=$(TOP_VIEW_DEF) SLICE_LEF=$(SLICE_VIEW_LEF) $(TARGET_LAYOUT) scripts/targets/top_outline.tcl \
 	  > $(TARGETS_DIR)/outline.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TARGETS_DIR)/outline.log; exit $$status
 
 # Static IR drop of both levels added, from sign-off's reports
@@ -74,12 +75,12 @@ TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
 targets-ir:
 	SLICE_REPORT=$(SLICE_REPORT) TOP_REPORT=$(TOP_REPORT) tclsh scripts/targets/ir_sum.tcl
 
-# Flat timing and clock trees, in sta sessions two at a time
+# Flat timing and clock trees, in laypnr sessions two at a time
 targets-flat:
-	$(VIEWS) FLAT_NOTE="$(VIEW_NOTE)" FLAT_OUT=$(TARGETS_DIR)/flat tclsh scripts/targets/flat_timing.tcl
+	$(VIEWS) STA="$(TARGET_TIMER)" FLAT_NOTE="$(VIEW_NOTE)" FLAT_OUT=$(TARGETS_DIR)/flat tclsh scripts/targets/flat_timing.tcl
 
 targets-clock-tree:
-	$(VIEWS) CLOCK_OUT=$(TARGETS_DIR)/clock_tree tclsh scripts/targets/clock_tree.tcl
+	$(VIEWS) STA="$(TARGET_TIMER)" CLOCK_OUT=$(TARGETS_DIR)/clock_tree tclsh scripts/targets/clock_tree.tcl
 
 # Idle power. The simulator runs the workload on the final netlists three times:
 # whole, for its verdict and windows, then once for each window's activity,
@@ -118,8 +119,10 @@ targets-activity: $(POWER_DIR)/models.f
 	  test -s $(POWER_DIR)/$$window.saif || { tail -5 $(POWER_DIR)/$$window.log; exit 1; }; \
 	done
 
+# Power stays in sta: laypnr has no sta::set_power_pin_activity, with which
+# the script annotates the windows' activity (tools/README.rst).
 targets-power: targets-activity
-	POWER_RUN_LOG=$(POWER_DIR)/workload.log POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
+	STA=sta POWER_RUN_LOG=$(POWER_DIR)/workload.log POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
 	  POWER_SLICE_SPEF=$(SLICE_SPEF_TT) POWER_TOP_SPEF=$(TOP_SPEF_TT) \
 	  BUSY_SAIF=$(POWER_DIR)/busy.saif IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_OUT=$(POWER_DIR) \
 	  tclsh scripts/targets/idle_power.tcl
@@ -132,5 +135,5 @@ targets-test: targets-placed-views targets-activity
 	STAGE_IN=$(SLICE_DIR)/detail_place.odb NETLIST_OUT=$(TARGETS_DIR)/tree/mre_slice.v \
 	  SPEF_OUT=$(TARGETS_DIR)/tree/mre_slice.spef MACROS="$(SLICE_MACROS)" FLOW_SDC=$(SLICE_FLOW_SDC) \
 	  $(TARGET_LAYOUT) -log $(TARGETS_DIR)/tree/tree.log tests/targets/clock_tree.tcl > /dev/null
-	$(VIEWS) POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
+	$(VIEWS) LAYOUT="$(TARGET_LAYOUT)" STA="$(TARGET_TIMER)" POWER_SLICE_NETLIST=$(SLICE_VIEW_NETLIST) POWER_TOP_NETLIST=$(TOP_VIEW_NETLIST) \
 	  POWER_SLICE_SPEF=$(SLICE_SPEF_TT) POWER_TOP_SPEF=$(TOP_SPEF_TT) sh tests/targets/run.sh
