@@ -113,8 +113,8 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. Both enter
-through an M8 and M9 mesh at bump sites 50 um apart for each rail, about
-9 x 3 per rail. The static IR drop inside the block is at most 3% per rail,
+through an M8 and M9 mesh at bump sites 50 um apart for each rail, 10 x 3
+per rail. The static IR drop inside the block is at most 3% per rail,
 shared out as 1% in each slice and 2% in the top, because the drops of the two
 levels add. The drop of the chip's supply ahead of the bumps is not part of
 that budget.
@@ -131,6 +131,47 @@ all macros              20                            41.6 mW
 
 These are the figures that the IR analysis uses. The standard-cell power is
 reported by sign-off from the activity of the testbench's workload run.
+
+Supply feed
+-----------
+
+The chip's grid must feed each rail at a bump every 50 um in x and y. The two
+rails alternate every 25 um along a row, and the array is centred on the die,
+which gives 10 x 3 bumps per rail. Each bump lands on the block's 1.6 um M9
+strap of its own net, and the strap's stretch under the 16 um pad is that
+net's pin in the LEF. The block's static drop is signed off with this feed, so
+a sparser array needs the analysis to be run again.
+
+The power grid stage writes the bump sites to
+``build/mre_top/reports/bumps.txt``, one line per bump with the net and the
+centre in um from the die's lower left corner (``VDD 12.000 32.080``). The
+same stage writes the feed points for static analysis to
+``build/mre_top/reports/power_sources.toml``. Each bump has five points along
+its strap, 3.2 um apart and centred on the bump, written as ``["M9", x, y]``
+in um, 150 per rail. ``make feed-points`` copies them into ``[power]
+sources.VDD`` and ``sources.VSS`` of the top's sign-off configuration, and CI
+fails when the copy there differs from what the stage writes.
+
+A sparser feed raises the drop quickly. The slices draw their current at their
+middle row, which has a row of bumps at a 50 um pitch, while at 100 um the
+nearest bumps stand 50 um above and below it. We analysed the grid alone
+(``make targets-grid-ir``) with sign-off's powers and feed points, at the bump
+pitch and at twice that pitch. On the layout of run 009 the analysis reads
+1.59% on VDD and 1.44% on VSS where sign-off read 1.60% and 1.45%, so the
+method agrees with sign-off. The figures below are a sensitivity, not a
+sign-off:
+
+============================== ========== =================== =================
+Layout                         Feed pitch VDD                 VSS
+============================== ========== =================== =================
+run 009, final                 50 um      1.59%, at u_slice3  1.44%, at u_slice3
+run 009, final                 100 um     3.97%, at u_slice3  3.88%, at u_slice0
+routed top at commit 0d9cebc   50 um      1.55%, at u_slice3  1.43%, at u_slice3
+routed top at commit 0d9cebc   100 um     3.94%, at u_slice3  3.88%, at u_slice0
+============================== ========== =================== =================
+
+At a 100 um pitch the top alone would take nearly twice its 2% share of the
+drop.
 
 Scan
 ----

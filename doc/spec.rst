@@ -529,7 +529,7 @@ because a strap on M3 under one on M5 would need a via stack along its whole
 length, and the kit's rules limit an M4 shape to 480 nm across. The M5 straps
 cross the macros' M4 power pins and serve as the power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
 straps that land on the slices' M5 pins, and builds an M8 and M9 mesh fed from
-bumps at a 50 um pitch for each rail, about 9 x 3 bumps per rail over the die.
+bumps at a 50 um pitch for each rail, 10 x 3 bumps per rail over the die.
 
 The top's M6 straps run in VDD and VSS pairs 0.1 um apart every 10.8 um, and
 its M8 straps in pairs 1.2 um apart every 10 um. One M6 pair and one M8 pair
