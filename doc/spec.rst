@@ -218,9 +218,9 @@ by the same bypass, and a write cannot land in the middle of an update.
 Before the barrier RTL is written, the protocol and the bank pipeline are
 checked with two Murphi models (``make model``), at the smallest size at
 which tokens collide. The protocol model holds two switches with their
-arrivals, completions, owed tokens, releases, epochs, configuration reads and
-reset, treats any message that a state does not expect as an error, and
-checks for deadlock.
+arrivals, completions, owed tokens, releases, epochs, configuration reads,
+multicast headers in both directions and reset, treats any message that a
+state does not expect as an error, and checks for deadlock.
 The pipeline model runs the merge, read, bypass and write cycle by cycle with
 all its tables and only the stalls and bypasses given here.
 
@@ -261,6 +261,60 @@ top, one more than the loop needs.
 The credit counters of all senders start full after reset, except the ``tok_``
 counter in the slice, which starts at 0. The top returns the ``tok_`` credits
 of each slice when the barrier banks have finished their reset sweep.
+
+Flow control between switches
+-----------------------------
+
+Every copy waits for a credit of its output, and every ``up_`` word for a
+credit on ``credit_up``. A link to another switch ends in that switch's
+crossbar, which feeds its own engine, so two engines can wait on each other.
+Take switches A and B, with hosts on A sending headers to a group on B and
+hosts on B sending to a group on A. A's entries fill with headers whose
+copies wait for credit of the link to B. If that credit came back only as
+B's crossbar queue drained into B's engine, it would wait for B's
+``desc_ready``. B's queue is full of headers that wait for B's entries, and
+those hold headers whose copies wait for credit of the link to A. Neither
+engine moves again, and the tokens, releases and configuration packets
+queued behind the headers stop with them. The queue is in order and the
+entries are finite, so the engine cannot break this loop by itself.
+
+We therefore require of the system that the credit of a copy
+(``credit_return``) and of an ``up_`` word (``credit_up``) is returned
+without waiting for ``desc_ready`` of this engine or of any other. The
+crossbar's output queues drain into their links, and the far end of a link
+takes what arrives whether or not its engine is accepting descriptors.
+Where headers cross a link in one direction only, the engine needs less.
+The credit may then wait for room in the far switch's queue, because owed
+completions and dropped read responses keep the barrier traffic moving. The
+protocol model checks this with headers down the tree, and with headers in
+both directions and such a credit it finds the loop above.
+
+In return, a header that waits for an output without credit does not hold up
+headers to other outputs while a header entry is free. The limits are these.
+
+* The pick serves the oldest entry that has a remaining port with credit.
+  An entry is passed over while none of its remaining ports has credit, and
+  each of its ports is served once it has credit, so a header waits in its
+  entry only for the outputs that lack credit.
+* A header leaves the queue while the free entries, less the one kept for
+  releases, outnumber the headers in the address and read stages. Headers
+  can therefore hold at most ``ACTIVE_ENTRIES`` - 1 (23) entries, and other
+  headers pass while fewer than 23 entries hold headers or releases that
+  wait.
+* A header of one copy takes up a header entry for four cycles: the cycle in
+  which it leaves the queue, the address and read stages, and the cycle of
+  its pick.
+  With *f* header entries not held by waiting headers or releases, headers
+  that make one copy each pass at *f* every four cycles, and at one per cycle
+  from *f* = 4 on. A header that finds the queue empty and *f* at least 1
+  still gives its first copy 5 cycles after it is accepted.
+* The queue of 128 is in order. When every header entry holds a waiting
+  header, the header at the head of the queue waits for a credit of a held
+  output, and every descriptor behind it waits as well, tokens and
+  configuration packets included. ``desc_ready`` falls once the queue is
+  full. Releases from the top still load the kept entry.
+* Each slice has its own entries and credit counters, so an output held in
+  one slice does not slow the others.
 
 Memories
 --------
@@ -487,9 +541,17 @@ bank on one side. Two banks stacked that way would need 2 x (33.6 + 42.0) =
 151.2 um, and the die is 147 um high. The four register files stand on the
 long edges of the column, two on each side (MY on the west, R0 on the east),
 at the south end. The four child maps stand in two back-to-back pairs in the
-middle, 84 um high and 33.44 um wide, with their pins facing outward. The
-update logic of each bank sits in the strip between its register file and its
-child map.
+middle, 84 um high and 33.44 um wide, with their pins facing outward.
+
+The placer does not keep a bank's update logic in the strip between its
+register file and its child map. The loop of the one-cycle update, with the
+read merge in front of it, has 515 to 598 cells in each bank, and 11 to 44%
+of them stand in the bank's own strip. The rest lie north of it, up to 18 um
+beyond the child maps, toward the token switch that feeds the bank pipeline,
+so the southern halves of the strips stay nearly empty. The loop still has
+204.8 ps of setup slack at SS (run 009, bank 3). Fences that held it in the
+strips saved at most 19% of its wire but cost it 35 to 107 ps of slack
+(run 011), so the layout has none.
 
 =========================================== ===========
 Column area                                 um²
@@ -503,7 +565,10 @@ total                                       5,833
 
 At 52% the column would be 76 um wide. We make it 85 um (47%), which leaves
 each strip 17.4 um between the macros (85 less 2 x 8.36 and 33.44, halved),
-and room for the 1,808 side-port wires of the four slices. The token switch,
+and room for the 1,808 side-port wires of the four slices. The floorplan
+script sizes the column in the same way from the synthesized cells, so with
+the top's 24,800 cells of the first full synthesis (see `Die`_) the column is
+108.5 um wide and each strip about 29 um. The token switch,
 configuration decoder and up-tree output sit at the north end, at the height
 of the slices' side ports, and ``credit_up`` enters at the south end. The top
 routes the outer slices' side ports over the inner slices on M6 and M7, about
@@ -557,7 +622,7 @@ because a strap on M3 under one on M5 would need a via stack along its whole
 length, and the kit's rules limit an M4 shape to 480 nm across. The M5 straps
 cross the macros' M4 power pins and serve as the power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
 straps that land on the slices' M5 pins, and builds an M8 and M9 mesh fed from
-bumps at a 50 um pitch for each rail, about 9 x 3 bumps per rail over the die.
+bumps at a 50 um pitch for each rail, 10 x 3 bumps per rail over the die.
 
 The top's M6 straps run in VDD and VSS pairs 0.1 um apart every 10.8 um, and
 its M8 straps in pairs 1.2 um apart every 10 um. One M6 pair and one M8 pair
@@ -657,7 +722,7 @@ configurations use them.
 
 In the patched RTL the mux output and the predecode are kept wires. Without
 them, synthesis merges the mask into the mux and needs two gates a bit, or
-folds the late prune bit into the predecode, four gates deep. Run 010 gives
+folds the late prune bit into the predecode, four gates deep. Run 012 gives
 the figures. With the kept wires, the revision's netlist holds the base's mux
 unchanged and one ``OA21`` a bit behind it.
 

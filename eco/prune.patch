@@ -83,9 +83,9 @@
 +      "+test=credit,prune_edge_ports",
 +      "+test=entries,release_race,prune_only_port",
        "+test=owed,simultaneous",
--      "+test=queue",
+-      "+test=queue,held_output",
 -      "+test=barrier,empty_release",
-+      "+test=queue,prune_broadcast",
++      "+test=queue,held_output,prune_broadcast",
 +      "+test=barrier,empty_release,prune_barrier",
        "+test=random +seed=1"
      ]
@@ -174,9 +174,9 @@
 +      "+test=credit,prune_edge_ports",
 +      "+test=entries,release_race,prune_only_port",
        "+test=owed,simultaneous",
--      "+test=queue",
+-      "+test=queue,held_output",
 -      "+test=barrier,empty_release",
-+      "+test=queue,prune_broadcast",
++      "+test=queue,held_output,prune_broadcast",
 +      "+test=barrier,empty_release,prune_barrier",
        "+test=random +seed=1"
      ]
@@ -303,7 +303,7 @@
          header_groups.push_back(100 + g);
        end
        for (int j = 0; j < 16; j++) begin
-@@ -2580,10 +2593,272 @@
+@@ -2726,10 +2739,272 @@
        finish_checks();
      endtask
  
@@ -576,10 +576,10 @@
        random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
        if (random_state == 0) random_state = 64'h1;
        // A run may name several tests, separated by commas, which follow each
-@@ -2621,6 +2896,12 @@
-           "simultaneous": test_simultaneous();
+@@ -2768,6 +3043,12 @@
            "release_race": test_release_race();
            "readback": test_readback();
+           "held_output": test_held_output();
 +          "prune_toggle": test_prune_toggle();
 +          "prune_only_port": test_prune_only_port();
 +          "prune_edge_ports": test_prune_edge_ports();

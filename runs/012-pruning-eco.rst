@@ -1,4 +1,4 @@
-Run 010: the source-pruning ECO on the routed slice
+Run 012: the source-pruning ECO on the routed slice
 ===================================================
 
 The base slice was rebuilt with ``make slice`` at ``4d96419`` and the
