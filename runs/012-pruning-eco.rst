@@ -57,13 +57,14 @@ Two earlier forms
 -----------------
 
 Without kept wires, synthesis merged the mask into the mux: an ``AO33`` and
-a ``NAND2`` a bit, 159 new gates in the read register's cone, over the limit
-of 150, with the 64 old ``AO32`` gates left without loads. With only the mux output
-and the predecode lines kept, it folded the prune bit into the predecode, so
-the ECO placed an ``AND3``, an inverter, an ``OR3`` and the ``OA21`` behind
-the mux (85 cells) and the read register was left with +30.3 ps. Keeping the
-header's upper predecode as its own wire leaves the prune bit one ``NAND2``
-before the ``OA21``.
+a ``NAND2`` a bit. The ECO script on that netlist added 149 cells, one under
+the limit of 150, and removed 68 that were left without loads, the 64 old
+``AO32`` gates among them. That form was not taken further, so its timing
+was not measured. With only the mux output and the predecode lines kept, it
+folded the prune bit into the predecode, so the ECO placed an ``AND3``, an
+inverter, an ``OR3`` and the ``OA21`` behind the mux (85 cells) and the read
+register was left with +30.3 ps. Keeping the header's upper predecode as its
+own wire leaves the prune bit one ``NAND2`` before the ``OA21``.
 
 Sign-off
 --------

@@ -343,7 +343,7 @@ dict for {cell entry} $new_cells {
     lappend changed $cell/$pin
     set target [realize $net]
     $iterm disconnect
-    lappend freed $old_net
+    lappend freed [$old_net getName]
     dict set touched [$old_net getName] 1
     connect $inst $pin $target
   }
@@ -354,18 +354,24 @@ if {![llength $changed]} {
 }
 
 # dead gates
+proc has_loads {net} {
+  if {[$net getBTermCount]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets go by name here, since a net can be destroyed while it still waits.
 set removed {}
 while {[llength $freed]} {
-  set net [lindex $freed 0]
+  set net [$block findNet [lindex $freed 0]]
   set freed [lrange $freed 1 end]
-  if {[$net getBTermCount]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  if {$loads} {
+  if {$net eq "NULL" || [has_loads $net]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -373,23 +379,37 @@ while {[llength $freed]} {
     continue
   }
   set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[is_state $master] || $inst in $added} {
+  if {[is_state [[$inst getMaster] getName]] || $inst in $added} {
     continue
   }
   set inputs {}
+  set outputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$iterm getNet]
+    } else {
       lappend inputs [$iterm getNet]
     }
   }
+  set used 0
+  foreach output $outputs {
+    incr used [has_loads $output]
+  }
+  if {$used} {
+    continue
+  }
   lappend removed [plain [$inst getName]]
   odb::dbInst_destroy $inst
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
+  foreach output $outputs {
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+  }
   foreach input $inputs {
     dict set touched [$input getName] 1
-    lappend freed $input
+    lappend freed [$input getName]
   }
 }
 puts "[llength $removed] cells without loads removed"
