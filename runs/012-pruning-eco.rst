@@ -5,9 +5,12 @@ The base slice was rebuilt with ``make slice`` at ``4d96419`` and the
 pruning revision was laid over it with ``make prune-slice`` at ``4aec7f9``:
 the patched RTL synthesized in its copy, the ECO script on the base's
 ``final.odb``, then fill, GDS and views as for the base. ``make
-prune-top-gds`` merged the base top, built with ``make top``, with the
-revision's slice GDS. All figures below are the flow's own timer on the
-extracted wires, from ``final_summary.txt`` and the ECO's ``eco.txt``.
+prune-top-gds`` merged the base top, built with ``make top`` at ``baa3fd6``,
+with the revision's slice GDS. ``make prune-slice`` at ``51bbc86``, whose ECO script
+sweeps dead gates more carefully, gave the same DEF figures. All figures
+below are the flow's own timer on the extracted wires, from
+``final_summary.txt`` and the ECO's ``eco.txt``, unless a sign-off run is
+named.
 
 Result
 ------
@@ -46,12 +49,13 @@ then a ``NAND2x1`` (129 ps, driving eight ``OA21``) and an ``OA21x2`` (90
 ps). No repair was run, because the ECO's gates meet timing as placed.
 
 ``make prune-equivalence`` proved the ECO's routed netlist, before fill,
-equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``, about 8 minutes).
-As a bad input, the base's routed netlist against the same reference gave
-``NOT-EQUIVALENT (exit 1)``, with ``copy_data[65]`` among the differing
-outputs. ``make prune-check`` read 89 gates and 0 flops added and the base's
-macros, pins and grid unchanged, and ``make prune-check-test`` saw each of
-its three bad inputs fail.
+equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``, about 8
+minutes). As a bad input, the base's routed netlist against the same
+reference gave ``NOT-EQUIVALENT (exit 1)``, with ``copy_data[65]`` among the
+differing outputs. ``make prune-synth-equivalence`` proved the revision's
+synthesized netlist equal to the same RTL. ``make prune-check`` read 89
+gates and 0 flops added and the base's macros, pins and grid unchanged, and
+``make prune-check-test`` saw each of its three bad inputs fail.
 
 Two earlier forms
 -----------------
@@ -69,7 +73,9 @@ own wire leaves the prune bit one ``NAND2`` before the ``OA21``.
 Sign-off
 --------
 
-Only partial runs, each with its own output folder:
+Only partial runs, each with its own output folder. The bench runs are
+those of ``baa3fd6``, after the bench lists gained ``held_output``; the
+others ran on the same slice DEF before that merge.
 
 ============================================== =========================================
 Run                                            Result
