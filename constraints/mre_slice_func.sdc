@@ -35,25 +35,28 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # crossbar: descriptors, credits and copies
-set_input_delay {*}$outside -max 550 [get_ports {desc_valid desc_data[*]}]
+# The top's share at SS as measured on the routed top, with a margin. The hold
+# cells in front of the die's ready and copy ports take most of theirs.
+set_input_delay {*}$outside -max 675 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -max 675 [get_ports desc_ready]
+set_output_delay {*}$outside -max 950 [get_ports desc_ready]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready]
-set_input_delay {*}$outside -max 740 [get_ports {credit_return[*]}]
+set_input_delay {*}$outside -max 840 [get_ports {credit_return[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {credit_return[*]}]
-set_output_delay {*}$outside -max 675 [get_ports {copy_valid copy_data[*]}]
+set_output_delay {*}$outside -max 950 [get_ports {copy_valid copy_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {copy_valid copy_data[*]}]
 
-# channels to and from the top: 60% of the period outside the slice
+# channels to and from the top: 60% of the period outside the slice, 62% for
+# the outputs, which the outer slices send across the inner ones
 set side_inputs [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]
 set side_outputs [get_ports {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
 set_input_delay {*}$outside -max 750 $side_inputs
 set_input_delay {*}$outside -min 0 $side_inputs
-set_output_delay {*}$outside -max 750 $side_outputs
+set_output_delay {*}$outside -max 775 $side_outputs
 set_output_delay {*}$outside -min 0 $side_outputs
 
 # The reset comes from the top's register beside the pin.
-set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chains

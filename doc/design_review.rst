@@ -300,3 +300,56 @@ It found the cases below.
        show a fault that escapes.
      - None yet. Listed as a weakness of the scan-shift test.
      - not covered
+
+Source pruning
+--------------
+
+The pruning revision (the patch in ``eco/`` and the ECO script on the routed
+slice) was read against the requirements by a reviewer with no part in it,
+looking for faults in the read stage's timing, at empty bitmaps and between
+releases and headers. It re-synthesized the revision, ran the ECO on the base
+slice again, and tried five wrong masks on the testbench, each of which at
+least two runs caught. It confirmed that tokens, releases and table reads are
+never masked, that a header left with no ports takes no entry and holds a
+release back for at most one cycle, as a header to an empty group does in
+the base, and that the kept wires survive synthesis. It found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R26
+     - minor
+     - The prune bit passes a NAND2 with eight loads and an OA21 after the
+       bank-select mux, 207 to 219 ps at SS, more than the plan's 60 to
+       180 ps and more than the 200 ps that the base keeps on the read
+       register. Timing is met only because the prune bit's own path has
+       about 380 ps of slack in the base. The record's 149.5 ps compared the
+       worst slacks of two different endpoints.
+     - The specification gives the measured delay and the prune bit's own
+       slack. The reserve stays 200 ps on the bitmap bits, which pass one
+       OA21 (about 90 ps).
+     - the ECO stage's report of the read register before and after
+   * - R27
+     - minor
+     - No test made a table write that flips the prune bit meet a header to
+       that group in the address or read stage. A design that mixed the old
+       bitmap with the new prune bit would pass.
+     - A directed run steps headers around such writes and checks that each
+       header gives the old entry's copies or the new entry's.
+     - ``+test=prune_write_race`` in the revision's runs
+   * - R28
+     - minor
+     - The interface specification's rule for releases read as if a release
+       had no arriving port, while every descriptor carries one. A release
+       that arrives at the parent port of a pruned group is replicated to
+       that port.
+     - The specification states it as a deliberate exception: ``rel_``
+       carries no port and the ECO may change only the slice, so a release
+       is never pruned. The system's side must accept this.
+     - ``+test=prune_barrier`` (a release at the parent port)

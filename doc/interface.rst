@@ -220,10 +220,12 @@ A release replicated by a slice                     every port of the child bitm
 =================================================== ===========================================
 
 A header left without ports is dropped exactly like a header to a group with
-an empty bitmap, and takes no replication entry. Releases have no
-arriving port: one that came down from the parent is replicated to every port
-of the child bitmap, even when that bitmap holds the parent port at which its
-descriptor arrived. A ``GROUP_WRITE`` changes the prune bit together with the
+an empty bitmap, and takes no replication entry. A release replicated by a
+slice is never pruned, even when its child bitmap holds the port at which the
+release descriptor arrived. This is a deliberate exception to the rule for
+headers: the ``rel_`` channel carries no port, and the revision changes only
+the slice, so the system must accept the copy back to the parent port. A
+``GROUP_WRITE`` changes the prune bit together with the
 rest of the entry, so a lookup uses the old bitmap and bit or the new ones,
 never a mix. The latency and rate figures are the same as in the base.
 

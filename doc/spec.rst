@@ -702,9 +702,13 @@ by "this read is a header lookup", and each upper line is combined with the
 prune bit. One gate for each of the 64 bitmap bits (an ``OA21``) then clears
 the bit whose two lines are both active, about 90 cells in all. The predecode
 settles long before the macro data, so the mask adds two gate levels after the
-mux on the prune bit's path and one on each bitmap bit's, 60 to 180 ps at SS
-depending on the Vt. The base keeps at least 200 ps of setup slack at SS on the
-read register's endpoints and leaves whitespace beside the mux for these gates.
+mux on the prune bit's path and one on each bitmap bit's. The plan gave this
+60 to 180 ps at SS. As built, a bitmap bit's ``OA21`` adds about 90 ps, and
+the prune bit, whose ``NAND2`` drives eight gates, about 210 to 220 ps (run
+012). The base keeps at least 200 ps of setup slack at SS on the read
+register's endpoints and leaves whitespace beside the mux for these gates. The
+prune bit's own path has about 380 ps of slack in the base, so it meets
+timing with its longer mask.
 A mask beside each bank would need about 158 gates, over the limit.
 
 Because the read register holds the pruned bitmap, the load stage sees a

@@ -42,8 +42,10 @@ router markers after fill                       0            0
 design area                                     7,382 um2    7,391 um2
 =============================================== ============ ============
 
-The mask costs the read register 149.5 ps, inside the 60 to 180 ps that the
-plan gave it, and leaves 157.4 ps. Its worst path now runs from
+The read register's worst slack falls by 149.5 ps, to 157.4 ps. These are the
+worst slacks of two different endpoints: on the prune bit's own path the mask
+adds about 219 ps, more than the 60 to 180 ps that the plan gave it, and that
+path had some 380 ps to spare in the base. Its worst path now runs from
 ``u_lookup.address_bank`` through the select tree and the ``AO32`` of bit 83,
 then a ``NAND2x1`` (129 ps, driving eight ``OA21``) and an ``OA21x2`` (90
 ps). No repair was run, because the ECO's gates meet timing as placed.

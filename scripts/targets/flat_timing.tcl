@@ -111,18 +111,18 @@ check crossing_$label "no negative $check slack across the slice pins" {
   list [expr {$slack >= 0}] [format "%.1f ps from %s to %s%s" $slack $from $to $note]
 }
 
-# The top's share of each slice port group at SS, measured as the slice's own
-# constraints count it: from the mean clock arrival at that slice's registers
+# The top's share of each slice port group at SS against the slice's budget,
+# measured as the slice's own constraints count it: from the mean clock arrival at that slice's registers
 # to the first cell behind an input pin, or from the last cell before an output
 # pin to the capture less the setup uncertainty.
 set port_groups {
-  descriptor in 550 {desc_valid desc_data[*]}
-  credit in 740 {credit_return[*]}
-  reset in 150 {rst_n}
+  descriptor in 675 {desc_valid desc_data[*]}
+  credit in 840 {credit_return[*]}
+  reset in 200 {rst_n}
   side in 750 {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}
-  ready out 675 {desc_ready}
-  copy out 675 {copy_valid copy_data[*]}
-  side out 750 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}
+  ready out 950 {desc_ready}
+  copy out 950 {copy_valid copy_data[*]}
+  side out 775 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}
 }
 proc leaf_pins {pin direction inside} {
   set found {}
