@@ -5,7 +5,7 @@ PRUNE_DIR := build/prune
 PRUNE_SRC := $(PRUNE_DIR)/src
 PRUNE_PATCH := eco/prune.patch
 PRUNE_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv designs/*.json))
-PRUNE_TESTS := prune_toggle prune_only_port prune_edge_ports prune_broadcast prune_barrier prune_readback
+PRUNE_TESTS := prune_toggle prune_only_port prune_edge_ports prune_broadcast prune_barrier prune_readback prune_write_race
 
 .PHONY: prune-src prune-patch-check prune-patch-check-test
 .PHONY: prune-bench prune-bench-verilator prune-bench-base-list prune-tests-on-base

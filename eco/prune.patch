@@ -79,7 +79,7 @@
 -      "+test=credit",
 -      "+test=entries,release_race",
 +      "+test=config,readback,prune_readback",
-+      "+test=order,age_order,prune_toggle",
++      "+test=order,age_order,prune_toggle,prune_write_race",
 +      "+test=credit,prune_edge_ports",
 +      "+test=entries,release_race,prune_only_port",
        "+test=owed,simultaneous",
@@ -170,7 +170,7 @@
 -      "+test=credit",
 -      "+test=entries,release_race",
 +      "+test=config,readback,prune_readback",
-+      "+test=order,age_order,prune_toggle",
++      "+test=order,age_order,prune_toggle,prune_write_race",
 +      "+test=credit,prune_edge_ports",
 +      "+test=entries,release_race,prune_only_port",
        "+test=owed,simultaneous",
@@ -262,16 +262,19 @@
        dropped_reads = 0;
 --- a/tb/mre_tb.sv
 +++ b/tb/mre_tb.sv
-@@ -64,6 +64,8 @@
+@@ -64,6 +64,11 @@
      int token_epochs[16];
      int token_sent[4] = '{0, 0, 0, 0};
      int token_limit = 0;
 +    bit prune_traffic = 1'b0;
 +    bit [63:0] group_bitmap[int];
++    // ports that each header's copies went to, while a test asks for them
++    bit record_copy_ports = 1'b0;
++    bit [63:0] copy_ports[bit [63:0]];
  
      // crossbar side of the copies
      int credit_view[256];
-@@ -192,9 +194,13 @@
+@@ -192,9 +197,13 @@
        endcase
      endfunction
  
@@ -286,7 +289,16 @@
      endfunction
  
      function void cycle();
-@@ -666,8 +672,15 @@
+@@ -317,6 +326,8 @@
+       if (index == watch_index) watched.push_back(descriptor);
+       return_due[index].push_back(now + random_range(return_min, return_max));
+       copies_seen++;
++      if (record_copy_ports)
++        copy_ports[descriptor] = (copy_ports.exists(descriptor) ? copy_ports[descriptor] : 64'd0) | (64'd1 << port);
+       if (first_copy_edge[slice] < 0) first_copy_edge[slice] = now;
+       if (trace) $display("%0d copy %0d %0d %h", now, slice, port, descriptor);
+       model.copy(slice, port, descriptor, now);
+@@ -666,8 +677,15 @@
        up_return_min = 1;
        up_return_max = 3;
  
@@ -303,7 +315,7 @@
          header_groups.push_back(100 + g);
        end
        for (int j = 0; j < 16; j++) begin
-@@ -2726,10 +2739,272 @@
+@@ -2726,10 +2744,382 @@
        finish_checks();
      endtask
  
@@ -568,6 +580,116 @@
 +      finish_checks();
 +    endtask
 +
++    // A GROUP_WRITE through write_slice, and a train of headers from one port accepted back to back,
++    // the first of them first_offset cycles after the GROUP_WRITE. The accepting edges are taken as
++    // they happen, so the offsets are the ones the slices saw.
++    task race_write(int write_slice, int group, bit [127:0] entry, int port, int first_offset, int count,
++                    ref bit [63:0] train[$], ref longint accepted[$], output longint write_edge);
++      int slice = port / 16;
++      int lead = first_offset + 4;
++      int write_start = lead < 0 ? -lead : 0;
++      int train_start = lead < 0 ? 0 : lead;
++      longint write_before = accepted_count[write_slice];
++      longint train_before = accepted_count[slice];
++      int waited = 0;
++      train.delete();
++      accepted.delete();
++      write_edge = -1;
++      for (int i = 0; i < count; i++) begin
++        serial++;
++        train.push_back(make_header(port, group, {6'(random64()), 41'(serial)}));
++      end
++      while (write_edge < 0 || accepted.size() < count) begin
++        if (waited == write_start) write_group(write_slice, group, entry);
++        if (waited == train_start) foreach (train[i]) send(slice, train[i]);
++        step();
++        if (write_edge < 0 && accepted_count[write_slice] == write_before + 5)
++          write_edge = last_accept_edge[write_slice];
++        if (accepted_count[slice] > train_before + accepted.size()) accepted.push_back(last_accept_edge[slice]);
++        if (++waited > 400) begin
++          bench_error($sformatf("write race: slices %0d and %0d take no descriptor for 400 cycles", write_slice,
++                                slice));
++          finish_run();
++        end
++      end
++    endtask
++
++    // Headers from a member port in the cycles around a GROUP_WRITE that flips the group's prune bit
++    // and moves one port of its bitmap, so that the old entry, the new one and both mixes give four
++    // different sets of copies. Every header must give the old set or the new one. Headers of one
++    // slice accepted at consecutive edges are looked up in consecutive cycles while the slice has
++    // room, so an old result followed by a new one shows that the write landed between two lookups
++    // one cycle apart, while the first was still in its address or read stage.
++    task test_prune_write_race();
++      int group = 160;
++      int trials = 9;
++      int collisions = 0;
++      int flip_offset = 0;
++      start();
++      record_copy_ports = 1'b1;
++      for (int trial = 0; trial < trials; trial++) begin
++        // The first trial sweeps wide and finds where the write lands. The others sweep four
++        // cycles either side of that, setting and clearing the bit in turn.
++        int header_slice = trial % SLICES;
++        int write_slice = (header_slice + 1 + trial / SLICES) % SLICES;
++        int port = slice_port(header_slice);
++        int kept = random_port(64'd1 << port);
++        int moved = random_port((64'd1 << port) | (64'd1 << kept));
++        bit setting = (trial % 2 == 0);
++        bit [63:0] plain_bitmap = (64'd1 << port) | (64'd1 << kept);
++        bit [63:0] pruned_bitmap = (64'd1 << port) | (64'd1 << moved);
++        bit [127:0] old_entry = setting ? pruned_entry(plain_bitmap, 1'b0) : pruned_entry(pruned_bitmap);
++        bit [127:0] new_entry = setting ? pruned_entry(pruned_bitmap) : pruned_entry(plain_bitmap, 1'b0);
++        bit [63:0] old_copies = old_entry[63:0] & ~(old_entry[ENTRY_PRUNE_BIT] ? 64'd1 << port : 64'd0);
++        bit [63:0] new_copies = new_entry[63:0] & ~(new_entry[ENTRY_PRUNE_BIT] ? 64'd1 << port : 64'd0);
++        int first_offset = trial == 0 ? -4 : flip_offset - 4;
++        int count = trial == 0 ? 25 : 9;
++        bit [63:0] train[$];
++        longint accepted[$];
++        longint write_edge;
++        int last_old = -1;
++        string results = "";
++
++        write_group_fenced(random_below(SLICES), group, old_entry);
++        race_write(write_slice, group, new_entry, port, first_offset, count, train, accepted, write_edge);
++        for (int s = 0; s < SLICES; s++) read_group(write_slice, group, 2, s);
++        settle();
++
++        foreach (train[i]) begin
++          bit [63:0] got = copy_ports.exists(train[i]) ? copy_ports[train[i]] : 64'd0;
++          if (got == old_copies) begin
++            results = {results, "o"};
++            last_old = i;
++          end else if (got == new_copies) begin
++            results = {results, "n"};
++          end else begin
++            results = {results, "x"};
++            bench_error($sformatf("write race %0d: header from port %0d at offset %0d went to %h, not %h (old) or %h (new)",
++                                  trial, port, accepted[i] - write_edge, got, old_copies, new_copies));
++          end
++        end
++        $display("write race %0d: prune %0d to %0d, write through slice %0d, headers at offsets %0d to %0d: %s", trial,
++                 old_entry[ENTRY_PRUNE_BIT], new_entry[ENTRY_PRUNE_BIT], write_slice, accepted[0] - write_edge,
++                 accepted[$] - write_edge, results);
++
++        if (last_old >= 0 && last_old + 1 < count && results[last_old + 1] == "n" &&
++            accepted[last_old + 1] == accepted[last_old] + 1) begin
++          collisions++;
++          if (trial == 0) flip_offset = int'(accepted[last_old + 1] - write_edge);
++        end else if (trial == 0) begin
++          bench_error($sformatf("write race: the write did not land between two of %0d headers (%s)", count, results));
++          break;
++        end
++        copy_ports.delete();
++      end
++      record_copy_ports = 1'b0;
++      copy_ports.delete();
++      $display("write race: %0d of %0d writes landed between two headers looked up in consecutive cycles",
++               collisions, trials);
++      if (collisions == 0) bench_error("write race: no write met a header in its lookup");
++      finish_checks();
++    endtask
++
      task main();
        void'($value$plusargs("test=%s", test_name));
        void'($value$plusargs("seed=%d", seed));
@@ -576,7 +698,7 @@
        random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
        if (random_state == 0) random_state = 64'h1;
        // A run may name several tests, separated by commas, which follow each
-@@ -2768,6 +3043,12 @@
+@@ -2768,6 +3158,13 @@
            "release_race": test_release_race();
            "readback": test_readback();
            "held_output": test_held_output();
@@ -586,6 +708,7 @@
 +          "prune_broadcast": test_prune_broadcast();
 +          "prune_barrier": test_prune_barrier();
 +          "prune_readback": test_prune_readback();
++          "prune_write_race": test_prune_write_race();
            default: bench_error($sformatf("no test named %s", tests[t]));
          endcase
        end
