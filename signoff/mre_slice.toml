@@ -19,52 +19,59 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-# Slice port budgets: the top's budgets plus 50 ps for the top's route from the
-# die edge, and 60% of the period outside the slice on the side channels.
+# Slice port budgets, as the constraints give them: the top's measured share at
+# SS with a margin, the reset from the top's register under the pin, and the
+# scan chains at the top's budgets plus 50 ps.
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.675]
+input_ns = [0.0, 0.675]
+output_ns = [0.0, 0.95]
 
 [[timing.port]]
 name = "credit_*"
 modes = ["func"]
-input_ns = [0.0, 0.74]
+input_ns = [0.0, 0.84]
 
 [[timing.port]]
 name = "copy_*"
 modes = ["func"]
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.95]
 
 [[timing.port]]
 name = "tok_*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "tbl_*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "rel_*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.775]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.675]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.675]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
