@@ -16,7 +16,7 @@ form. Work that changes the architecture is reviewed in the same way.
 The last column names the testbench run (by its plusarg), the Murphi model
 (``make model``) or the flow run that covers each finding, and its result.
 The testbench results are from the sign-off command's bench check, in which
-all fifteen runs pass. An entry marked planned has not been run yet.
+all runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,9 @@ all fifteen runs pass. An entry marked planned has not been run yet.
      - The top's tree reaches each slice's clock pin earlier by the slice's
        mean insertion at each corner, so slice and top registers agree within
        30 ps. The slice's port registers share one gating depth.
-     - flat timing at SS and FF, planned
+     - flat timing of run 013: slice registers 7.5 ps before the top's at
+       SS and 2.9 ps before at FF, setup +68.8 ps at SS and hold +6.8 ps at
+       FF across the hierarchy; passes
    * - R9
      - serious
      - With ``scan_en`` held by case analysis in both modes it is never
@@ -109,7 +111,8 @@ all fifteen runs pass. An entry marked planned has not been run yet.
      - Case analysis holds ``scan_en`` only in ``func``. In ``shift`` it is a
        timed input. The flow's constraints leave it free for hold repair, and
        each slice gets a buffer tree for it.
-     - slice placement (``scan_en`` tree), flat timing in ``shift``, planned
+     - slice placement (``scan_en`` tree); sign-off timing in ``shift`` at
+       both levels and flat timing in ``shift`` of run 013; pass
    * - R10
      - serious
      - The prune mask needs a predecode and two gate levels, 60 to 180 ps at
@@ -118,16 +121,16 @@ all fifteen runs pass. An entry marked planned has not been run yet.
      - One bank-select mux feeds one 128-bit read register in the middle of
        the slice, and the mask goes after the mux. The base keeps 200 ps of
        setup slack at SS on those endpoints, and whitespace beside them.
-     - routed slice: 344 ps of setup slack at SS on the read register;
-       the pruning ECO leaves it 157.4 ps, with the mask in front of it
-       (run 012)
+     - routed slice of run 013: 357.2 ps of setup slack at SS on the read
+       register, and 269.2 ps after the pruning ECO on that slice
    * - R11
      - minor
      - The SRAMs' hold of 55 ps (derated) is more than a flop's clock to
        output at FF, so about 360 macro inputs in a slice and 870 at the top
        need hold buffers.
      - The cell estimates count them.
-     - slice and top placement, flat timing at FF, planned
+     - sign-off hold at FF at both levels and flat timing at FF of run
+       013; pass
    * - R12
      - serious
      - A reset in mid-traffic zeroes credit counters that the crossbar will

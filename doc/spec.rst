@@ -139,6 +139,10 @@ left for the pin escape, the bank-select mux and the wire        750
 
 The 750 ps look generous, but the 256 read bits leave two crowded pin edges
 through channels that route only up to M5, and the whole path carries 5% OCV.
+On the final slice of run 013 the read register has 357.2 ps of setup slack
+at SS, by the flow's timer on the extracted wires, and the pruning ECO leaves
+it 269.2 ps. Earlier runs gave other figures for earlier layouts, and their
+records keep them.
 
 Barrier engine
 --------------
@@ -447,30 +451,44 @@ Ports and partition budgets
 ---------------------------
 
 The budgets below give the part of the 1,250 ps cycle that is spent outside a
-level in mode ``func``. At the top they are the figures of the chip. The slice
-adds 50 ps for the route in the top from the die edge to the slice pins. The
-side ports toward the top get 60% of the period outside the slice in each
-direction. The time left inside is the period less the outside part and the 30
-ps setup uncertainty.
+level in mode ``func``. At the top they are the figures of the chip. The
+slice's budgets began as the top's plus 50 ps for the route from the die edge
+to the slice pins, and 60% of the period on the side channels. The routed top
+took more than that: the chip's ports have no delay outside at hold, so the
+top's repair puts hold cells in front of each slice input and in front of the
+die's ready and copy ports, and what such a cell gives at FF costs two to three
+times as much at SS. A copy bit, launched at FF some 45 ps before the mean
+clock arrival that the port delays count from, needs about 100 ps of hold
+cells there, which take up to 270 ps at SS. The slice's budgets are therefore
+set from the top's measured share at SS with a margin. The time left inside
+is the period less the outside part and the 30 ps setup uncertainty.
 
-====================================== ========= ============ ============= =============
-Ports                                  Direction Top outside  Slice outside Slice inside
-====================================== ========= ============ ============= =============
-``desc_valid``, ``desc_data``          in        500 ps       550 ps        670 ps
-``desc_ready``                         out       625 ps       675 ps        545 ps
-``credit_return``                      in        690 ps       740 ps        480 ps
-``copy_valid``, ``copy_data``          out       625 ps       675 ps        545 ps
-``rst_n``                              in        500 ps       150 ps        1,070 ps
+The last column is the top's largest share in each group at SS, measured on
+the final layouts of run 013 by our flat-timing script, which checks every
+group against the slice's budget. For an input it runs from the mean clock
+arrival at that slice's registers to the first cell behind the pin, and for
+an output from the last cell before the pin to the capture, less the setup
+uncertainty.
+
+====================================== ========= ============ ============= ============= =============
+Ports                                  Direction Top outside  Slice outside Slice inside  Top's share
+====================================== ========= ============ ============= ============= =============
+``desc_valid``, ``desc_data``          in        500 ps       675 ps        545 ps        586 ps
+``desc_ready``                         out       625 ps       950 ps        270 ps        842 ps
+``credit_return``                      in        690 ps       840 ps        380 ps        764 ps
+``copy_valid``, ``copy_data``          out       625 ps       950 ps        270 ps        920 ps
+``rst_n``                              in        500 ps       200 ps        1,020 ps      156 ps
 ``credit_up``                          in        690 ps       (top only)
 ``up_valid``, ``up_data``              out       625 ps       (top only)
-side ports                             in, out                750 ps        470 ps
-====================================== ========= ============ ============= =============
+side inputs                            in                     750 ps        470 ps        622 ps
+side outputs                           out                    775 ps        445 ps        694 ps
+====================================== ========= ============ ============= ============= =============
 
 The slice's ``rst_n`` comes from the top's reset register right under the
 pin, so its outside part is that register's clock to output at SS (about
-60 ps with the derate), a few microns of wire and at most one buffer (about
-40 ps), and 50 ps for the spread of the top's register clocks about their
-mean.
+70 ps with the derate), the inverter behind its QN and a few microns of wire
+(about 30 ps), and the spread of the top's register clocks about their mean,
+which the measured 156 ps shows to be up to 50 ps.
 
 The side ports are those of the ``tok_``, ``cfg_``, ``tbl_`` and ``rel_``
 channels. Inputs go straight into a register and outputs come straight from
@@ -620,7 +638,8 @@ The slice builds its grid on M1 to M5, with rails on M1 and M2 and straps on
 M5, joined by a via stack at every crossing. M3 and M4 carry no straps,
 because a strap on M3 under one on M5 would need a via stack along its whole
 length, and the kit's rules limit an M4 shape to 480 nm across. The M5 straps
-cross the macros' M4 power pins and serve as the power pins of the slice. The top routes signals on M1 to M7, adds M6 and M7
+cross the macros' M4 power pins and serve as the power pins of the slice. The
+top routes signals on M1 to M7, adds M6 and M7
 straps that land on the slices' M5 pins, and builds an M8 and M9 mesh fed from
 bumps at a 50 um pitch for each rail, 10 x 3 bumps per rail over the die.
 
@@ -630,8 +649,8 @@ are centred on the slices' middle row, with a second M6 pair in the other
 order around the first. Sign-off draws a slice's whole current from its M5
 pins at that row, and a 0.12 um pin adds about 3.9 ohm for every micron
 between that row and the nearest via, so both nets need vias within a few
-tenths of a micron of it. With the plain alternating straps of run 008 the
-slices' supply read 3.9% of drop.
+tenths of a micron of it. Run 008's record shows the drop with plain
+alternating straps.
 
 The current of a slice flows through the grid of the top first, so the drops
 of the two levels add, and the 3% static limit is shared out. The slice gets
@@ -646,8 +665,13 @@ top               4 x 2.0 mW + 4 x 1.2 mW                    12.8 mW
 die               4 x 7.2 mW + 12.8 mW                       41.6 mW
 ================= ========================================== ===========
 
-The standard-cell power comes from the activity of the workload run of the
-testbench.
+The macro figures are the specification's, for the static drop. The
+standard-cell power comes from the activity of the workload run of the
+testbench. Sign-off adds these figures to the macros' own Liberty power at
+that activity, 9.0 mW in a slice, so its power figure counts 16.2 mW of
+macros in each slice (18.9 mW in all, run 006), and the top's static drop
+counts each slice at its whole figure. Power and drop are therefore
+estimates on the high side.
 
 Test
 ----
