@@ -249,11 +249,21 @@ corner, so the Liberty figures of paths through them are estimates.
 Source-pruning revision
 -----------------------
 
-Two revisions are delivered, because source pruning waits for the system
-vendor's approval of its routing rule. In the pruning revision, a group entry
-whose prune bit (bit 83) is set gives no copy to the header's own arriving
-port. The base revision ignores that bit. Both revisions have the same
-outline, pins, LEF, power grid and clock tree, and the same latencies. They
-differ only inside the slice, by at most 150 gates, 8 flops and 300 moved
-cells, so the GDS, netlist, SPEF and Liberty views come in two versions. New
-flops join existing chains, so the chain lengths are given for each revision.
+Two revisions are planned for delivery, because source pruning waits for the
+system vendor's approval of its routing rule. In the pruning revision, a group
+entry whose prune bit (bit 83) is set gives no copy to the header's own
+arriving port. The base revision stores that bit and ignores it. Both
+revisions have the same outline, pins, LEF, power grid and clock tree, and the
+same latencies. They differ only inside the slice, where the ECO adds 88 gates
+and no flop, removes 41 cells and moves none (run 013's base), so the GDS,
+netlist, SPEF and Liberty views come in two versions, and the chains are the
+same. A release replicated by a slice is never pruned, even when its child
+bitmap holds the port at which the release descriptor arrived. The system
+must accept that copy, and the interface specification states it.
+
+Until its own whole sign-off runs have passed, the pruning revision is not
+signed off. What exists today is the RTL and test patch in ``eco/``, its
+passing testbench runs, the ECO stage on the routed base slice with its
+equivalence proof against the patched RTL, the revision's sign-off
+configurations, and partial sign-off runs of the slice (design, bench,
+frozen, logic, slack and electrical checks), all listed in run 012's record.
