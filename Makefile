@@ -93,6 +93,7 @@ include tools/sim.mk
 include tools/targets.mk
 -include models/model.mk
 include eco/prune.mk
+include tools/handoff.mk
 
 # README pictures, drawn at twice the size and scaled down so that cells show
 pictures: $(SLICE_DIR)/detail_place.odb build/mre_top/detail_place.odb
