@@ -228,23 +228,64 @@ Chains     Partition    Length                           Polarity
 Hand-off views
 --------------
 
-The Makefile builds these views of ``mre_top`` for each revision. The views of
-``mre_slice`` come with them, because the top's netlist instantiates it.
+``make handoff`` collects the views of both levels, for each revision, in one
+folder each: ``build/handoff/base/mre_top/``, ``build/handoff/base/mre_slice/``,
+``build/handoff/prune/mre_top/`` and ``build/handoff/prune/mre_slice/``. The
+slice's views come with the top's, because the top's netlist instantiates
+``mre_slice`` four times. Every folder holds the files below, named after its
+level (``mre_top.lef``, ``mre_slice_SS.lib`` and so on), and a generated
+``README.txt`` with the revision, the commit, and the size, SHA-256 and build
+source of every file.
 
-=========== ===================================================================
-View        Contents
-=========== ===================================================================
-GDS         the merged layout, with the slices and the macros
-LEF         the outline, pins, obstructions and power pins
-Liberty     the timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-            FF (0.77 V, 0 C)
-netlist     the routed Verilog netlist, with scan
-SPEF        the parasitics extracted from the routed layout
-SDC         the constraints of the functional and the scan shift mode
-=========== ===================================================================
+========================= =====================================================
+File                      Contents
+========================= =====================================================
+``.gds``                  the merged layout, the top's with the slices of its
+                          own revision; the SRAM macros are empty cells
+``.lef``                  the outline, pins, obstructions and power pins
+``_SS.lib``, ``_TT.lib``, the timing model at SS (0.63 V, 100 C), TT (0.70 V,
+``_FF.lib``               25 C) and FF (0.77 V, 0 C), each written in a session
+                          with that corner alone
+``.v``                    the routed Verilog netlist, with scan
+``_SS.spef``,             the parasitics extracted from the routed layout,
+``_TT.spef``,             one file under each corner's name
+``_FF.spef``
+``_func.sdc``,            the constraints of the functional and the scan shift
+``_shift.sdc``            mode, as committed
+========================= =====================================================
+
+The three SPEF files of a folder are the same extraction. The kit has one set
+of RC rules, whose extraction rules hold a single model, and the extraction
+takes no corner, so the routed wires have one set of parasitics. The corners
+differ only in the cells' and macros' Liberty views, and the checksums in the
+README show that the three files are identical.
 
 The macros have only a typical timing view, which we derate by 10% at every
 corner, so the Liberty figures of paths through them are estimates.
+
+The pruning revision changes only the slice. Its top is the base top's routed
+layout, unchanged, so its netlist and SPEF are the base top's files. Its GDS
+merges the pruned slice's GDS into the base top's DEF (``make
+prune-top-gds``), and its LEF and Liberty views are written again from the
+base top's database with the pruned slice's LEF and Liberty in place of the
+base slice's (``make prune-top-views``).
+
+The checks that have been run on these views are these:
+
+- ``make handoff`` stops on a folder with a missing, empty or unlisted file,
+  and it was seen to do so on such a folder.
+- The slice's LEF and Liberty views are what the top's sign-off
+  configuration reads in each revision, and the base slice's are also what
+  the top's layout stages read. Partial sign-off runs of the slack and
+  electrical groups at ``37be086`` passed on both tops with these views:
+  setup +86.0 ps at SS and hold +7.5 ps at FF in the functional mode, the
+  same in both revisions. The last whole run of the top is run 009, on the
+  views of its own commit. Run 012 gives the pruned slice's own partial runs.
+- Sign-off times the top with the slice's Liberty as given, and it does not
+  compare that Liberty with the slice's layout.
+- No run has judged the top's own LEF and Liberty views, in either revision.
+  The pruned top's views have been built but not signed off. Its LEF is the
+  same file as the base top's, as the two READMEs' checksums show.
 
 Source-pruning revision
 -----------------------
@@ -255,5 +296,6 @@ whose prune bit (bit 83) is set gives no copy to the header's own arriving
 port. The base revision ignores that bit. Both revisions have the same
 outline, pins, LEF, power grid and clock tree, and the same latencies. They
 differ only inside the slice, by at most 150 gates, 8 flops and 300 moved
-cells, so the GDS, netlist, SPEF and Liberty views come in two versions. New
-flops join existing chains, so the chain lengths are given for each revision.
+cells, so the slice's GDS, netlist, SPEF and Liberty views and the top's GDS
+and Liberty views come in two versions. New flops join existing chains, so
+the chain lengths are given for each revision.

@@ -91,7 +91,13 @@ Run                                            Result
 ``mre_slice_prune --only slack,electrical``    36 of 36 and 13 of 13 passed, setup
                                                +60.5 ps, hold +9.2 ps
 ``mre_top_prune --only lock,design,bench``     design 14 of 14, bench 15 of 15 passed
+``mre_top_prune --only slack,electrical``      36 of 36 and 13 of 13 passed, setup
+                                               +86.0 ps, hold +7.5 ps
 ============================================== =========================================
+
+The last row ran at ``37be086``, when the hand-off views were added, on the
+slice and top databases that ``151a2b2`` builds. A run of the base top's
+slack and electrical groups beside it gave the same setup and hold figures.
 
 Sign-off's timer puts the worst read register endpoint at +177.0 ps at SS
 (``u_lookup.read_entry[35]``, from ``u_lookup.address_bank``), 19.6 ps better
