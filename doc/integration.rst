@@ -296,11 +296,12 @@ entry whose prune bit (bit 83) is set gives no copy to the header's own
 arriving port. The base revision stores that bit and ignores it. Both
 revisions have the same outline, pins, LEF, power grid and clock tree, and the
 same latencies. They differ only inside the slice, where the ECO adds 88 gates
-and no flop, removes 41 cells and moves none (run 013's base), so the GDS,
-SPEF and Liberty views of the slice and the GDS and Liberty views of the top
-come in two versions, and the chains are the same. A release replicated by a slice is never pruned, even when its child
-bitmap holds the port at which the release descriptor arrived. The system
-must accept that copy, and the interface specification states it.
+and no flop, removes 41 cells and moves none (run 013's base). The slice's
+GDS, netlist, SPEF and Liberty views and the top's GDS and Liberty views
+therefore come in two versions, and the chains are the same. A release
+replicated by a slice is never pruned, even when its child bitmap holds the
+port at which the release descriptor arrived. The system must accept that
+copy, and the interface specification states it.
 
 Until its own whole sign-off runs have passed, the pruning revision is not
 signed off. What exists today is the RTL and test patch in ``eco/``, its
