@@ -386,10 +386,4 @@ module mre_config_decoder
     end
   end
 
-  // checks
-  for (genvar k = 0; k < SLICES; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid[k] && fifo_full[k]))
-      else $error("cfg_ FIFO %0d overflow", k);
-  end
-
 endmodule

@@ -173,10 +173,4 @@ module mre_token_switch
     end
   end
 
-  // checks
-  for (genvar k = 0; k < SLICES; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tok_valid[k] && fifo_full[k]))
-      else $error("tok_ FIFO %0d overflow", k);
-  end
-
 endmodule

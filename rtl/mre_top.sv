@@ -330,4 +330,21 @@ module mre_top
     .up_data(up_data)
   );
 
+  // Checks, from the first reset on. The units' own resets come two edges
+  // after rst_n, so before the first reset they run from the power-up state.
+  for (genvar k = 0; k < SLICES; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || decoder_reset_n !== 1'b1)
+      !(cfg_valid[k] && u_decoder.fifo_full[k]))
+      else $error("cfg_ FIFO %0d overflow", k);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || switch_reset_n !== 1'b1)
+      !(tok_valid[k] && u_switch.fifo_full[k]))
+      else $error("tok_ FIFO %0d overflow", k);
+  end
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || up_reset_n !== 1'b1)
+    $onehot0(bank_send))
+    else $error("two banks send on up_ in one cycle");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || up_reset_n !== 1'b1)
+    (bank_send & ~u_up.grant_qq[BANKS-1:0]) == '0)
+    else $error("a bank sends on up_ without a grant");
+
 endmodule

@@ -177,10 +177,4 @@ module mre_up_output
     end
   end
 
-  // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_send))
-    else $error("two banks send on up_ in one cycle");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_send & ~grant_qq[BANKS-1:0]) == '0)
-    else $error("a bank sends on up_ without a grant");
-
 endmodule
