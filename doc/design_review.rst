@@ -100,8 +100,8 @@ all runs pass.
      - The top's tree reaches each slice's clock pin earlier by the slice's
        mean insertion at each corner, so slice and top registers agree within
        30 ps. The slice's port registers share one gating depth.
-     - flat timing of run 013: slice registers 7.5 ps before the top's at
-       SS and 2.9 ps before at FF, setup +68.8 ps at SS and hold +6.8 ps at
+     - flat timing of run 013: slice registers 7.2 ps before the top's at
+       SS and 2.2 ps before at FF, setup +85.0 ps at SS and hold +4.4 ps at
        FF across the hierarchy; passes
    * - R9
      - serious

@@ -464,7 +464,8 @@ set from the top's measured share at SS with a margin. The time left inside
 is the period less the outside part and the 30 ps setup uncertainty.
 
 The last column is the top's largest share in each group at SS, measured on
-the final layouts of run 013 by our flat-timing script, which checks every
+the final netlists and sign-off parasitics of run 013 by our flat-timing
+script, which checks every
 group against the slice's budget. For an input it runs from the mean clock
 arrival at that slice's registers to the first cell behind the pin, and for
 an output from the last cell before the pin to the capture, less the setup
@@ -473,22 +474,22 @@ uncertainty.
 ====================================== ========= ============ ============= ============= =============
 Ports                                  Direction Top outside  Slice outside Slice inside  Top's share
 ====================================== ========= ============ ============= ============= =============
-``desc_valid``, ``desc_data``          in        500 ps       675 ps        545 ps        586 ps
+``desc_valid``, ``desc_data``          in        500 ps       675 ps        545 ps        584 ps
 ``desc_ready``                         out       625 ps       950 ps        270 ps        842 ps
-``credit_return``                      in        690 ps       840 ps        380 ps        764 ps
-``copy_valid``, ``copy_data``          out       625 ps       950 ps        270 ps        920 ps
-``rst_n``                              in        500 ps       200 ps        1,020 ps      156 ps
+``credit_return``                      in        690 ps       840 ps        380 ps        762 ps
+``copy_valid``, ``copy_data``          out       625 ps       950 ps        270 ps        921 ps
+``rst_n``                              in        500 ps       200 ps        1,020 ps      152 ps
 ``credit_up``                          in        690 ps       (top only)
 ``up_valid``, ``up_data``              out       625 ps       (top only)
-side inputs                            in                     750 ps        470 ps        622 ps
-side outputs                           out                    775 ps        445 ps        694 ps
+side inputs                            in                     750 ps        470 ps        612 ps
+side outputs                           out                    775 ps        445 ps        678 ps
 ====================================== ========= ============ ============= ============= =============
 
 The slice's ``rst_n`` comes from the top's reset register right under the
 pin, so its outside part is that register's clock to output at SS (about
 70 ps with the derate), the inverter behind its QN and a few microns of wire
 (about 30 ps), and the spread of the top's register clocks about their mean,
-which the measured 156 ps shows to be up to 50 ps.
+which the measured 152 ps shows to be up to 50 ps.
 
 The side ports are those of the ``tok_``, ``cfg_``, ``tbl_`` and ``rel_``
 channels. Inputs go straight into a register and outputs come straight from
@@ -669,7 +670,7 @@ The macro figures are the specification's, for the static drop. The
 standard-cell power comes from the activity of the workload run of the
 testbench. Sign-off adds these figures to the macros' own Liberty power at
 that activity, 9.0 mW in a slice, so its power figure counts 16.2 mW of
-macros in each slice (18.9 mW in all, run 006), and the top's static drop
+macros in each slice (18.8 mW in all, run 013), and the top's static drop
 counts each slice at its whole figure. Power and drop are therefore
 estimates on the high side.
 

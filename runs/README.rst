@@ -24,6 +24,8 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 010   top, routed, hold ECO      145b133        +53.5      0        +8.8     -          -       498.7 x 164.2 um
 011   top, detailed placement    305555e        +85.3      0        -4.8     -          -       498.4 x 164.2 um
 012   slice, pruning ECO         4aec7f9        -          -        -        -          -       87.5 x 159.8 um
+013   slice, clean sign-off      34b6038        +50.1      0        +9.0     0          0       87.2 x 159.8 um
+013   top, clean sign-off        34b6038        +86.0      0        +7.5     0          0       497.4 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -45,3 +47,8 @@ sign-off command wrote in the ``--record`` runs.
 Run 012 is the pruning revision's ECO on the routed slice, with sign-off run
 only in part, so its row gives no slack. Its record has the flow's own
 figures.
+
+Run 013 is one ``make signoff`` from a clean checkout, with both levels'
+whole runs recorded with ``--record`` and the own checks after them. Its DRC
+counts are markers in judged rules over 36 of the slice's 144 windows and 170
+of the top's 850, and a second draw of each with another seed found none.
