@@ -96,11 +96,16 @@ targets-clock-tree:
 # Idle power. The simulator runs the workload on the final netlists three times:
 # whole, for its verdict and windows, then once for each window's activity,
 # which it writes as SAIF from the window's start and stops at its end.
+# The pruning revision passes its patched copy as TARGET_SOURCES and its own
+# workload, in which groups have the prune bit set.
 POWER_DIR := $(TARGETS_DIR)/power
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-POWER_BENCH = rtl/mre_pkg.sv $(SLICE_VIEW_NETLIST) $(TOP_VIEW_NETLIST) \
-  sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv tb/mre_model.sv tb/mre_tb.sv
-POWER_SIM = poppy sim --top mre_tb -nospecify +test=workload +period_ns=1.25 --threads 2 -f $(POWER_DIR)/models.f $(POWER_BENCH)
+TARGET_SOURCES ?= .
+TARGET_WORKLOAD ?= +test=workload
+POWER_BENCH = $(TARGET_SOURCES)/rtl/mre_pkg.sv $(SLICE_VIEW_NETLIST) $(TOP_VIEW_NETLIST) \
+  sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv \
+  $(TARGET_SOURCES)/tb/mre_model.sv $(TARGET_SOURCES)/tb/mre_tb.sv
+POWER_SIM = poppy sim --top mre_tb -nospecify $(TARGET_WORKLOAD) +period_ns=1.25 --threads 2 -f $(POWER_DIR)/models.f $(POWER_BENCH)
 
 # The kit's models are RVT only: the LVT and SLVT cells are copies under their names.
 $(POWER_DIR)/models.f: $(wildcard $(CELL_MODELS)/*.v)
