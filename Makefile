@@ -48,10 +48,10 @@ top-synth: $(TOP_NETLIST)
 ci:
 	bash scripts/ci.sh
 
-# Every level to GDS, then the sign-off command on the slice and the top, one
-# whole run at a time, then the project's own checks on the final layouts.
-# Outside CI; it takes a few hours.
-signoff: all
+# Both revisions of every level to GDS and views, then the sign-off command on
+# each, one whole run at a time, then the project's own checks on the final
+# layouts. Outside CI; it takes several hours.
+signoff: all prune-slice prune-top-gds handoff
 	bash scripts/signoff.sh
 
 floorplan-check: $(SLICE_DIR)/detail_place.odb

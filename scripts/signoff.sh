@@ -1,5 +1,6 @@
 #!/bin/bash
-# make signoff: the sign-off command on each level, then the project's own checks.
+# make signoff: the sign-off command on each level of both revisions, then the
+# project's own checks on each.
 # Every step runs; the exit code is 1 if any failed.
 cd "$(dirname "$0")/.."
 
@@ -25,6 +26,8 @@ step() {
 read -r -a extra <<< "${SIGNOFF_ARGS---record}"
 step slice signoff run signoff/mre_slice.toml -j 4 "${extra[@]}"
 step top signoff run signoff/mre_top.toml -j 4 "${extra[@]}"
+step slice-prune signoff run signoff/mre_slice_prune.toml -j 4 "${extra[@]}"
+step top-prune signoff run signoff/mre_top_prune.toml -j 4 "${extra[@]}"
 
 # own simulations of the routed netlists
 routed="SCAN_SLICE_NETLIST=build/mre_slice/final.v SCAN_TOP_NETLIST=build/mre_top/final.v"
@@ -34,6 +37,19 @@ step scan-shift-top make scan-shift-top $routed
 step xcheck make xcheck $routed
 step floorplan-check make floorplan-check
 step targets make -k targets
+
+# the same on the pruning revision, with the ECO's own gate and flop count
+prune_rtl=$(printf '%s ' build/prune/src/rtl/mre_pkg.sv $(ls build/prune/src/rtl/*.sv | grep -v '/mre_pkg.sv$'))
+routed="SCAN_SLICE_NETLIST=build/mre_slice_prune/final.v SCAN_TOP_NETLIST=build/mre_top/final.v"
+routed="$routed XCHECK_SLICE_NETLIST=build/mre_slice_prune/final.v XCHECK_TOP_NETLIST=build/mre_top/final.v"
+step prune-check make prune-check
+step scan-shift-slice-prune make scan-shift-slice $routed SIM_DIR=build/simchecks_prune
+step scan-shift-top-prune make scan-shift-top $routed SIM_DIR=build/simchecks_prune
+step xcheck-prune make xcheck $routed SIM_DIR=build/simchecks_prune RTL="$prune_rtl"
+step targets-prune make -k targets TARGETS_DIR=build/targets_prune \
+  SLICE_SIGNOFF=build/signoff/mre_slice_prune TOP_SIGNOFF=build/signoff/mre_top_prune \
+  SLICE_VIEW_LEF=build/mre_slice_prune/views/mre_slice.lef \
+  TARGET_SOURCES=build/prune/src "TARGET_WORKLOAD=+test=workload +prune"
 
 echo
 echo "signoff: $passed passed, $failed failed"
