@@ -116,6 +116,15 @@ Ports                                          Functional (1.25 ns)      Shift (
 ``scan_in``, ``scan_out``                      500 ps in, 625 ps out     5 ns
 ============================================== ========================= ==========
 
+The functional budgets are the specification's. The descriptors' 500 ps and
+the credits' 690 ps are taken by the crossbar's logic and its route across the
+die, and every output leaves 625 ps to the crossbar's input queues and the
+parent link. In the shift mode every port gets half of the 10 ns period. Both
+revisions have the same budgets, because the ECO changes no port and no path
+to one. The slices' own budgets inside the block, and how they follow from
+the top's measured share, are in the *Haddock-MRE specification*, section
+"Ports and partition budgets".
+
 Placement
 ---------
 

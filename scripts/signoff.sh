@@ -22,12 +22,14 @@ step() {
 }
 
 # The slice first, because the top's levels check reads its report. Each run
-# records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise.
+# records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise,
+# and gives each run SIGNOFF_JOBS cores.
 read -r -a extra <<< "${SIGNOFF_ARGS---record}"
-step slice signoff run signoff/mre_slice.toml -j 4 "${extra[@]}"
-step top signoff run signoff/mre_top.toml -j 4 "${extra[@]}"
-step slice-prune signoff run signoff/mre_slice_prune.toml -j 4 "${extra[@]}"
-step top-prune signoff run signoff/mre_top_prune.toml -j 4 "${extra[@]}"
+jobs="${SIGNOFF_JOBS:-4}"
+step slice signoff run signoff/mre_slice.toml -j "$jobs" "${extra[@]}"
+step top signoff run signoff/mre_top.toml -j "$jobs" "${extra[@]}"
+step slice-prune signoff run signoff/mre_slice_prune.toml -j "$jobs" "${extra[@]}"
+step top-prune signoff run signoff/mre_top_prune.toml -j "$jobs" "${extra[@]}"
 
 # own simulations of the routed netlists
 routed="SCAN_SLICE_NETLIST=build/mre_slice/final.v SCAN_TOP_NETLIST=build/mre_top/final.v"
