@@ -52,7 +52,7 @@ reason = "scan flops and chains are put in by the layout flow after synthesis"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,prune"
 from_ns = "busy_start_ns"
 to_ns = "idle_end_ns"
 # Five feed points along the M9 strap under each bump, as the power grid stage
