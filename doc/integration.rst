@@ -283,13 +283,13 @@ The checks that have been run on these views are these:
 
 - ``make handoff`` stops on a folder with a missing, empty or unlisted file,
   and it was seen to do so on such a folder.
-- The slice's LEF and Liberty views are what the top's sign-off
+- The slice's LEF, Liberty and GDS are what the top's sign-off
   configuration reads in each revision, and the base slice's are also what
-  the top's layout stages read. Partial sign-off runs of the slack and
-  electrical groups at ``37be086`` passed on both tops with these views:
-  setup +86.0 ps at SS and hold +7.5 ps at FF in the functional mode, the
-  same in both revisions. The last whole run of the top is run 009, on the
-  views of its own commit. Run 012 gives the pruned slice's own partial runs.
+  the top's layout stages read. Whole sign-off runs of both levels passed in
+  each revision, the base's in run 013 and the pruning revision's in run 014,
+  each top on the views of its own revision's slice: setup +86.0 ps at SS
+  and hold +7.5 ps at FF in the functional mode at the top, in both
+  revisions.
 - Sign-off times the top with the slice's Liberty as given, and it does not
   compare that Liberty with the slice's layout.
 - No run has judged the top's own LEF and Liberty views, in either revision.
@@ -312,9 +312,12 @@ replicated by a slice is never pruned, even when its child bitmap holds the
 port at which the release descriptor arrived. The system must accept that
 copy, and the interface specification states it.
 
-Until its own whole sign-off runs have passed, the pruning revision is not
-signed off. What exists today is the RTL and test patch in ``eco/``, its
-passing testbench runs, the ECO stage on the routed base slice with its
-equivalence proof against the patched RTL, the revision's sign-off
-configurations, and partial sign-off runs of the slice (design, bench,
-frozen, logic, slack and electrical checks), all listed in run 012's record.
+The pruning revision passed sign-off at both levels in run 014, on run
+013's base layouts, and the project's own checks passed on it: flat timing
+across the slice pins, the budgets of every slice port group, the summed IR
+drop, idle power with the revision's workload, scan shift through every
+chain and reset from an unknown start. Its slice's frozen check found the
+ports, pins, pin order, outline and clock tree unchanged. The revision comes
+from the RTL and test patch in ``eco/`` and the ECO stage on the routed base
+slice (``make prune-slice``), whose netlist is proved equal to the patched
+RTL.

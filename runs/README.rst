@@ -26,6 +26,8 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 012   slice, pruning ECO         4aec7f9        -          -        -        -          -       87.5 x 159.8 um
 013   slice, clean sign-off      34b6038        +50.1      0        +9.0     0          0       87.2 x 159.8 um
 013   top, clean sign-off        34b6038        +86.0      0        +7.5     0          0       497.4 x 164.2 um
+014   slice, pruning sign-off    606c069        +51.4      0        +9.0     0          0       87.2 x 159.8 um
+014   top, pruning sign-off      606c069        +86.0      0        +7.5     0          0       497.4 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -52,3 +54,9 @@ Run 013 is one ``make signoff`` from a clean checkout, with both levels'
 whole runs recorded with ``--record`` and the own checks after them. Its DRC
 counts are markers in judged rules over 36 of the slice's 144 windows and 170
 of the top's 850, and a second draw of each with another seed found none.
+
+Run 014 is the pruning revision's whole sign-off runs, of the slice and then
+of the top, on run 013's base layouts, each recorded with ``--record``, and
+the own checks on the revision. Its DRC counts are markers in judged rules
+over the same numbers of windows as run 013's. Its slice's first attempt
+failed the power and IR checks on its configuration, as its record gives.

@@ -26,7 +26,7 @@ step() {
 # records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise,
 # and gives each run SIGNOFF_JOBS cores.
 read -r -a extra <<< "${SIGNOFF_ARGS---record}"
-jobs="${SIGNOFF_JOBS:-4}"
+jobs="${SIGNOFF_JOBS:-8}"
 step slice signoff run signoff/mre_slice.toml -j "$jobs" "${extra[@]}"
 step top signoff run signoff/mre_top.toml -j "$jobs" "${extra[@]}"
 
