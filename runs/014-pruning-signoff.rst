@@ -145,13 +145,33 @@ mutants and DRC windows, which ran last in run 013, run side by side. The
 largest resident process took 6.8 GB, and the machine's memory in use peaked
 at 18 GB. ``make signoff`` now gives each run eight cores.
 
+DRC windows
+-----------
+
+Sign-off's deck runs on 36 of the slice's 144 windows. Two more draws of the
+revision's slice, with ``--seed 2`` and ``--seed 3`` (``--only drc``), found no
+marker in a judged rule either. The three draws judged 74 of the 144 windows.
+Counted by the windows' metal, the ECO's 88 cells lie in judged windows as
+follows: 8 of them in the first draw, 83 in the second and 67 in the third,
+83 of 88 in all.
+
 Not run
 -------
 
-No second DRC draw was made on the revision. A frozen check of the top was
+No DRC draw other than the command's own was made on the revision's top. A
+frozen check of the top was
 not made: the top's layout is the base's own DEF, and the command refuses a
 start that is the final layout itself, also when the DEF is a copy under
 another name::
 
     ERROR frozen       0 of 1 items passed, 10 s
         error run: frozen.start is the final layout itself
+
+Build from an empty folder
+--------------------------
+
+To time the release run's first part, ``make all prune-slice prune-top-gds
+handoff`` ran in a fresh clone of ``6171172`` with an empty build folder. It
+took 10 min 41 s. Its netlists and DEFs of both levels and both revisions are
+byte for byte those of this run, and its GDS files hold the same layouts by
+KLayout's layout comparison (their headers carry the time of writing).
