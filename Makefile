@@ -25,7 +25,7 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
-all: slice top
+all: slice top prune-slice prune-top-gds handoff
 
 slice: slice-gds slice-views
 
@@ -51,7 +51,7 @@ ci:
 # Both revisions of every level to GDS and views, then the sign-off command on
 # each, one whole run at a time, then the project's own checks on the final
 # layouts. Outside CI; it takes several hours.
-signoff: all prune-slice prune-top-gds handoff
+signoff: all
 	bash scripts/signoff.sh
 
 floorplan-check: $(SLICE_DIR)/detail_place.odb
