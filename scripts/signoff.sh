@@ -24,7 +24,9 @@ step() {
 
 # The slice first, because the top's levels check reads its report. Each run
 # records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise,
-# and gives each run SIGNOFF_JOBS cores.
+# and gives each run SIGNOFF_JOBS cores. A release run passes
+# SIGNOFF_ARGS=--release alone, because the command compares a release's
+# figures with the record and refuses to write it in the same run.
 read -r -a extra <<< "${SIGNOFF_ARGS---record}"
 jobs="${SIGNOFF_JOBS:-8}"
 step slice signoff run signoff/mre_slice.toml -j "$jobs" "${extra[@]}"
