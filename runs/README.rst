@@ -28,6 +28,10 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 013   top, clean sign-off        34b6038        +86.0      0        +7.5     0          0       497.4 x 164.2 um
 014   slice, pruning sign-off    606c069        +51.4      0        +9.0     0          0       87.2 x 159.8 um
 014   top, pruning sign-off      606c069        +86.0      0        +7.5     0          0       497.4 x 164.2 um
+015   slice, release             5655258        +50.1      0        +9.0     0          0       87.2 x 159.8 um
+015   top, release               5655258        +86.0      0        +7.5     0          0       497.4 x 164.2 um
+015   slice, pruning, release    5655258        +51.4      0        +9.0     0          0       87.2 x 159.8 um
+015   top, pruning, release      5655258        +86.0      0        +7.5     0          0       497.4 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -60,3 +64,9 @@ of the top, on run 013's base layouts, each recorded with ``--record``, and
 the own checks on the revision. Its DRC counts are markers in judged rules
 over the same numbers of windows as run 013's. Its slice's first attempt
 failed the power and IR checks on its configuration, as its record gives.
+
+Run 015 is the release run, one ``make signoff`` from a clean checkout with
+``--release`` on the four configurations. A release compares its figures
+with ``signoff.csv`` and does not write it, so the file keeps runs 013 and
+014's rows, which the release matched. Its DRC counts are markers in judged
+rules over the same numbers of windows as run 013's.
