@@ -94,6 +94,7 @@ include tools/targets.mk
 -include models/model.mk
 include eco/prune.mk
 include tools/handoff.mk
+include tools/measure.mk
 
 # README pictures, drawn at twice the size and scaled down so that cells show
 pictures: $(SLICE_DIR)/detail_place.odb build/mre_top/detail_place.odb
