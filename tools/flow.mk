@@ -46,6 +46,7 @@ $(eval $(call slice_stage,detail_place,$(SLICE_DIR)/scan_stitch.odb,$(SLICE_DIR)
 
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-route: $(SLICE_DIR)/route.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-finish: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/layout.png
 slice-views: $(SLICE_DIR)/views/mre_slice.lef
@@ -55,14 +56,15 @@ slice-views: $(SLICE_DIR)/views/mre_slice.lef
 SLICE_CTS_ARGS := -max_skew 30
 $(eval $(call slice_stage,cts,$(SLICE_DIR)/detail_place.odb,$(SLICE_DIR)/detail_place.digest,CTS_ARGS="$(SLICE_CTS_ARGS)"))
 $(eval $(call slice_stage,route,$(SLICE_DIR)/cts.odb,$(SLICE_DIR)/cts.digest))
+$(eval $(call slice_stage,eco,$(SLICE_DIR)/route.odb,$(SLICE_DIR)/route.digest))
 
 # Fill, checks and the final database, DEF, netlist and SPEF
-$(SLICE_DIR)/final.digest: $(SLICE_DIR)/route.odb FORCE
-	$(call digest,$(SLICE_DIR)/route.digest flow/slice/finish.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS))
+$(SLICE_DIR)/final.digest: $(SLICE_DIR)/eco.odb FORCE
+	$(call digest,$(SLICE_DIR)/eco.digest flow/slice/finish.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.digest
 	@mkdir -p $(SLICE_DIR)/logs
-	STAGE_IN=$(SLICE_DIR)/route.odb STAGE_OUT=$@ FLOW_SDC=$(SLICE_FLOW_SDC) \
+	STAGE_IN=$(SLICE_DIR)/eco.odb STAGE_OUT=$@ FLOW_SDC=$(SLICE_FLOW_SDC) \
 	  MACROS="$(SLICE_MACROS)" REPORTS=$(SLICE_DIR)/reports \
 	  $(LAYOUT) -log $(SLICE_DIR)/logs/finish.log flow/slice/finish.tcl
 
