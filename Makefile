@@ -23,7 +23,7 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
 .PHONY: top top-synth ci floorplan-check floorplan-check-test feed-points feed-points-check feed-points-test
 .PHONY: pictures signoff
-.PHONY: slice-cts slice-route slice-finish slice-gds slice-views
+.PHONY: slice-cts slice-route slice-eco slice-finish slice-gds slice-views
 
 all: slice top prune-slice prune-top-gds handoff
 

@@ -36,3 +36,7 @@ set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The top's registers drive the side inputs in this mode as in the functional
+# one, on the same tree.
+set_input_delay {*}$outside -min 25 [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]

@@ -79,3 +79,52 @@ proc save_stage {database} {
   file mkdir [file dirname $database]
   write_db $database
 }
+
+# Reference for the port delays: the register clock pin nearest the mean clock
+# arrival of the registers over the corners, the same rule that sign-off's
+# helper applies. The router's timer does not flag the SRAMs as macros, so the
+# helper would take an SRAM clock pin, which arrives 8 to 12 ps after the
+# registers' mean at the top. Macros, hardened blocks and clock gates are no
+# sinks here. Before the tree the delays count from the clock itself.
+proc register_reference {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set head "($clock ^) r "
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set times {}
+    foreach corner $corners {
+      with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at [get_full_name $pin] at $corner"
+      }
+      lappend times [expr {($early + $late) / 2}]
+    }
+    dict set arrivals $pin $times
+  }
+  set means {}
+  foreach index [lsearch -all $corners *] {
+    set values [lmap times [dict values $arrivals] {lindex $times $index}]
+    lappend means [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  set ranked {}
+  dict for {pin times} $arrivals {
+    set gap [tcl::mathfunc::max {*}[lmap time $times mean $means {expr {abs($time - $mean)}}]]
+    lappend ranked [list $gap [get_full_name $pin] $pin]
+  }
+  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  list -clock $clock -reference_pin [lindex $best 2]
+}
+
+# Hold cells. Repair may use the kit's delay cells in the regular threshold,
+# which give 20 to 40 ps at FF in one cell where buffers would take two or
+# three, with the least leakage of the three thresholds.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -42,13 +42,20 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(CTS_ARGS)
 
-# The port delays count from the mean arrival of the built tree.
+# The port delays count from the mean arrival of the built tree, so the
+# constraints are read again once its wires are estimated.
 set ::clock_tree_built 1
-read_checked_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+read_checked_sdc $::env(FLOW_SDC)
 
-# Repair at SS and FF together. The margins are kept for routing.
-repair_timing -setup -hold -setup_margin 40 -hold_margin 10
+# Setup repair at SS, with a margin kept for routing, then hold repair at FF and
+# TT with the delay cells, which setup repair would take as small buffers. Hold
+# is repaired only where it misses, since the routing stage repairs it again on
+# global routes.
+repair_timing -setup -setup_margin 40
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 40 -hold_margin 0 -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement

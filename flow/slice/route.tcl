@@ -47,13 +47,29 @@ set_global_routing_layer_adjustment M4 0.10
 # A global route with overflow stops the stage here.
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_checked_sdc $::env(FLOW_SDC)
 puts [format "global route before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10
+
+# The slice's paths from its credit inputs end the top's worst setup paths at
+# the slice pins, so repair keeps 100 ps on setup where it can, which only
+# those and a few paths from the side inputs lack.
+repair_timing -setup -setup_margin 100
+
+# The hold ECO repairs again on the extracted routes with a margin of 5 ps. On
+# run 013's routed slice sign-off read hold 0.3 ps below the global-route
+# estimate on average and 12.7 ps at worst (run 016), so ends repaired to 8 ps
+# here seldom need a second cell there. Ends that meet the margin get nothing.
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 20 -hold_margin 8 -hold_missed_only
+set_dont_use $hold_cells
+
+# A delay cell can drive a long wire too slowly for the slew limit.
+repair_design
 detailed_placement
 global_route -end_incremental
 

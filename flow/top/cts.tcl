@@ -33,10 +33,6 @@ read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
-# The hold cells are allowed. Each slice and SRAM input needs 20 to 40 ps more
-# at FF, which one of them gives in place of two or three buffers, and the
-# margin rows under the slices' pins are short of room.
-unset_dont_use {HB*xp67_ASAP7*}
 set_routing_layers -signal M1-M7 -clock M4-M7
 source $::env(LAYOUT_SETTINGS)
 
@@ -93,20 +89,22 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
-# The port delays count from the mean arrival of the built tree.
+# The port delays count from the mean arrival of the built tree, so the
+# constraints are read again once its wires are estimated.
 set ::clock_tree_built 1
-read_checked_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+read_checked_sdc $::env(FLOW_SDC)
 
-# The slices' inputs from the die edge need 20 to 40 ps more at FF to meet hold,
-# because their ports have no delay outside at hold and the slice registers
-# share the top's mean arrival. The port buffer in front of each such pin
-# becomes the smallest hold cell that gives this with setup kept, so that the
-# rows between the die edge and the slice need no second cell for each bit.
+# A slice input fed from the die edge can miss hold at FF, because the port has
+# no delay outside at hold and the slice registers share the top's mean
+# arrival. The port buffer in front of such a pin becomes the smallest hold
+# cell that meets hold with setup kept, so that the rows between the die edge
+# and the slice need no second cell for the bit. Hold is repaired here only
+# where it misses, since the routing stage repairs it again on global routes.
 set setup_margin 40
-set hold_margin 10
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 0
 set resized 0
+unset_dont_use $hold_cells
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mre_slice"] -filter "direction == input"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
@@ -120,6 +118,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mre_slice"] -f
   set input [get_pins -of_objects $buffer -filter "direction == input"]
   if {![regexp {^(BUF|HB)} [get_property $buffer ref_name]]
       || [get_ports -quiet -of_objects [get_nets -of_objects $input]] eq ""} {
+    continue
+  }
+  if {[get_property $pin slack_min] >= $hold_margin} {
     continue
   }
   set original [get_property $buffer ref_name]
@@ -142,8 +143,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mre_slice"] -f
 puts "$resized port buffers in front of slice inputs became hold cells"
 estimate_parasitics -placement
 
-# Repair at SS and FF together. The margins are kept for routing.
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# Setup repair at SS, then hold repair at FF and TT with the delay cells, which
+# setup repair would take as small buffers. Hold repair keeps 100 ps of setup
+# where there is that much: otherwise it slows a buffer that the credit_up
+# input shares with the clock gate of the up-tree output, whose setup slack
+# was 126 ps in run 013.
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 100 -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement

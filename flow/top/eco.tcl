@@ -10,7 +10,7 @@ read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M1-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
-unset_dont_use {HB*xp67_ASAP7*}
+unset_dont_use $hold_cells
 
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -24,26 +24,36 @@ proc extract_wires {file} {
   read_spef $file
 }
 extract_wires $reports/eco_before.spef
+read_checked_sdc $::env(FLOW_SDC)
 
-# Sign-off reads up to 12.4 ps less hold on paths from ports, 3.8 ps from registers.
-set port_margin 13.0
-set register_margin 5.0
+# On run 013's extracted routes, with the port delays counted from the same
+# register as in sign-off, sign-off read hold up to 10.6 ps lower than the flow
+# on paths from ports and 5.3 ps on paths from registers, at FF or TT (run 016).
+set port_margin 11.0
+set register_margin 6.0
 
-# Short endpoints with setup to spare
+# Short endpoints with setup to spare, at every corner
 set before [worst_slack -min -scene ff]
 set misses [dict create]
-foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 10 \
-    -slack_max $port_margin] {
-  set margin [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $register_margin}]
-  set miss [expr {$margin - [get_property $path slack]}]
-  set pin [get_full_name [get_property $path endpoint]]
-  if {$miss > 0 && (![dict exists $misses $pin] || $miss > [dict get $misses $pin])} {
-    dict set misses $pin $miss
+foreach corner {ff tt ss} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 10 \
+      -slack_max $port_margin] {
+    set margin [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $register_margin}]
+    set miss [expr {$margin - [get_property $path slack]}]
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$miss > 0 && (![dict exists $misses $pin] || $miss > [dict get $misses $pin])} {
+      dict set misses $pin $miss
+    }
   }
 }
 set short {}
 set kept 0
 dict for {pin miss} $misses {
+  if {[get_pins -quiet $pin] eq ""} {
+    puts "hold ECO: $pin is a port and is left to the routing stage's repair"
+    incr kept
+    continue
+  }
   set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin]] 0] slack]
   if {$setup < 60.0} {
     incr kept

@@ -32,11 +32,6 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
-
-# Hold cells are allowed here. One gives the 20 to 40 ps that a slice or SRAM
-# input needs at FF in place of two or three buffers, in margin rows that are
-# short of room.
-unset_dont_use {HB*xp67_ASAP7*}
 source $::env(LAYOUT_SETTINGS)
 
 set reports $::env(REPORTS)
@@ -79,13 +74,24 @@ foreach inst [$block getInsts] {
 # Global route, which stops the stage on overflow
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_checked_sdc $::env(FLOW_SDC)
 puts [format "global route before repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10
+repair_timing -setup -setup_margin 20
+
+# The hold ECO repairs again on the extracted routes with margins of 11 ps on
+# paths from ports and 6 ps on others, so ends repaired to 12 ps here seldom
+# need a second cell there. Ends that meet the margin get nothing more.
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 100 -hold_margin 12 -hold_missed_only
+set_dont_use $hold_cells
+
+# A delay cell can drive a long wire too slowly for the slew limit.
+repair_design
 detailed_placement
 global_route -end_incremental
 
