@@ -680,7 +680,12 @@ Test
 All flops are scan flops. ``SDFH`` cells have only a QN output, so a chain may
 invert its data. There are eight chains in each slice and four in the top, 36
 at the ports of the top. The flops are swapped after the floorplan and the
-chains are stitched by location after the first global placement. The reset is
+chains are stitched by location after the first global placement. Once the
+clock tree is built, each level's own chains are restitched by clock leaf: the
+flops of one leaf follow each other, leaves under one parent buffer are
+neighbours, and every chain keeps its length and its ports. A hop then leaves
+its leaf only where the chain moves on to the next one, which saves the hold
+cells that skew between leaves would need. The reset is
 synchronous, so no scan flop needs an asynchronous reset and no reset bypass
 is needed. In mode ``shift`` (``scan_en`` high, 100 MHz) all clock gates are
 open. The chain lengths follow from the stitching.

@@ -2,6 +2,7 @@
 # insertion, then setup and hold repair at SS and FF
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/scan_leaves.tcl
 set_thread_count 4
 
 # SS for setup, FF and TT for hold. TT also gives the tree's slew limit.
@@ -91,6 +92,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(CTS_ARGS)
+restitch_scan_chains $::env(REPORTS)
 estimate_parasitics -placement
 
 # The port delays count from the mean arrival of the built tree.
