@@ -21,7 +21,8 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top top-synth ci floorplan-check floorplan-check-test feed-points feed-points-check feed-points-test
+.PHONY: top top-synth ci floorplan-check floorplan-check-test scan-leaves-test
+.PHONY: feed-points feed-points-check feed-points-test
 .PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
@@ -59,6 +60,11 @@ floorplan-check: $(SLICE_DIR)/detail_place.odb
 
 floorplan-check-test: $(SLICE_DIR)/detail_place.odb
 	LAYOUT="$(LAYOUT)" sh tests/floorplan/run.sh
+
+# The scan restitch on the placed slice, and on broken chains that it must refuse
+scan-leaves-test: $(SLICE_DIR)/detail_place.odb
+	STAGE_IN=$(SLICE_DIR)/detail_place.odb FLOW_SDC=$(SLICE_FLOW_SDC) MACROS="$(SLICE_MACROS)" \
+	  LAYOUT="$(LAYOUT)" sh tests/scan/leaves_test.sh
 
 # The top's feed points in its sign-off configuration, copied from the power
 # grid stage's report. The check fails when the two differ.
