@@ -21,7 +21,7 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top top-synth ci floorplan-check floorplan-check-test scan-leaves-test
+.PHONY: top top-synth ci floorplan-check floorplan-check-test floorplan-check-final scan-leaves-test
 .PHONY: feed-points feed-points-check feed-points-test
 .PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
@@ -60,6 +60,10 @@ floorplan-check: $(SLICE_DIR)/detail_place.odb
 
 floorplan-check-test: $(SLICE_DIR)/detail_place.odb
 	LAYOUT="$(LAYOUT)" sh tests/floorplan/run.sh
+
+# The chains are restitched after the clock tree, so the routed slice is checked too.
+floorplan-check-final: $(SLICE_DIR)/final.def
+	FLOORPLAN_DEF=$(SLICE_DIR)/final.def $(LAYOUT) scripts/check_floorplan.tcl
 
 # The scan restitch on the placed slice, and on broken chains that it must refuse
 scan-leaves-test: $(SLICE_DIR)/detail_place.odb

@@ -84,12 +84,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Cells that placement added for repair and port buffering are left out, so the
-# figure is the floorplan's own.
+# Cells that the flow adds for repair, port buffering, the clock tree and fill
+# are left out, so that the figure is the floorplan's own on the placed and on
+# the routed slice.
 check utilization "$utilization +- $utilization_tolerance% with cells, taps and macros, and so set in the floorplan" {
   set area 0.0
   foreach inst [$block getInsts] {
-    if {![regexp {^(input|output|rebuffer|load_slew|wire|max_cap|max_length|fanout|split|hold|clone)\d+$} [$inst getName]]} {
+    if {![regexp {^(input|output|rebuffer|load_slew|wire|max_cap|max_length|fanout|split|hold|clone)\d+$} [$inst getName]]
+        && ![regexp {^(clkbuf|clkload)_} [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
       set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
     }
   }

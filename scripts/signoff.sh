@@ -39,7 +39,7 @@ base_checks() {
   step scan-shift-slice make scan-shift-slice $routed
   step scan-shift-top make scan-shift-top $routed
   step xcheck make xcheck $routed
-  step floorplan-check make floorplan-check
+  step floorplan-check make floorplan-check floorplan-check-final
   step targets make -k targets
 
   local prune_rtl
