@@ -12,9 +12,30 @@ proc placement_faults {legal} {
     lappend faults "constraint matching nothing: $miss"
   }
 
-  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks]} {
     lappend faults "check_setup: clocks, port delays, loops or generated clocks"
   }
+
+  # Spare flops have their clock tied low until a metal fix takes one into use,
+  # so they are the only registers that may stand unclocked.
+  with_output_to_variable report {
+    check_setup -verbose -no_clock
+  }
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> clock_pin]} {
+      continue
+    }
+    set inst [[block] findInst [file dirname $clock_pin]]
+    if {$inst ne "NULL" && [string match spare_* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
+          && [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        continue
+      }
+    }
+    lappend faults "unclocked register pin $clock_pin"
+  }
+
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints
   }

@@ -12,6 +12,10 @@ repair_design
 detailed_placement
 optimize_mirroring
 
+# Spare cells, legalised among the placed ones
+source flow/slice/spare_cells.tcl
+detailed_placement
+
 save_stage $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
 

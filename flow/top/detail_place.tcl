@@ -14,6 +14,10 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 
+# Spare cells, legalised among the placed ones
+source flow/top/spare_cells.tcl
+detailed_placement
+
 save_stage $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
 
