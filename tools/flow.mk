@@ -42,7 +42,7 @@ $(eval $(call slice_stage,power_grid,$(SLICE_DIR)/floorplan.odb,$(SLICE_DIR)/flo
 $(eval $(call slice_stage,scan_swap,$(SLICE_DIR)/power_grid.odb,$(SLICE_DIR)/power_grid.digest))
 $(eval $(call slice_stage,global_place,$(SLICE_DIR)/scan_swap.odb,$(SLICE_DIR)/scan_swap.digest))
 $(eval $(call slice_stage,scan_stitch,$(SLICE_DIR)/global_place.odb,$(SLICE_DIR)/global_place.digest))
-$(eval $(call slice_stage,detail_place,$(SLICE_DIR)/scan_stitch.odb,$(SLICE_DIR)/scan_stitch.digest))
+$(eval $(call slice_stage,detail_place,$(SLICE_DIR)/scan_stitch.odb,$(SLICE_DIR)/scan_stitch.digest flow/slice/spare_cells.tcl))
 
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-route: $(SLICE_DIR)/route.odb

@@ -54,7 +54,7 @@ $(eval $(call top_stage,power_grid,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/floorplan
 $(eval $(call top_stage,scan_swap,$(TOP_DIR)/power_grid.odb,$(TOP_DIR)/power_grid.digest))
 $(eval $(call top_stage,global_place,$(TOP_DIR)/scan_swap.odb,$(TOP_DIR)/scan_swap.digest))
 $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/global_place.odb,$(TOP_DIR)/global_place.digest))
-$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/scan_stitch.digest))
+$(eval $(call top_stage,detail_place,$(TOP_DIR)/scan_stitch.odb,$(TOP_DIR)/scan_stitch.digest flow/top/spare_cells.tcl))
 
 # Top back end: clock tree, routing and finish on the routed slice's views, each
 # a laypnr run of its own. Every stage reads the slice's views and its measured
