@@ -21,7 +21,7 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: all slice FORCE
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
-.PHONY: top top-synth ci floorplan-check floorplan-check-test feed-points feed-points-check feed-points-test
+.PHONY: top top-synth ci floorplan-check floorplan-check-test placement-check-test feed-points feed-points-check feed-points-test
 .PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-finish slice-gds slice-views
 
@@ -59,6 +59,14 @@ floorplan-check: $(SLICE_DIR)/detail_place.odb
 
 floorplan-check-test: $(SLICE_DIR)/detail_place.odb
 	LAYOUT="$(LAYOUT)" sh tests/floorplan/run.sh
+
+# The layout stages' unclocked register rule on the placed slice, and on
+# registers unclocked in the session
+placement-check-test: $(SLICE_DIR)/detail_place.odb
+	STAGE_IN=$< FLOW_SDC=$(SLICE_FLOW_SDC) MACROS="$(SLICE_MACROS)" \
+	  $(LAYOUT) -log build/placement_check.log tests/placement/unclocked.tcl > /dev/null \
+	  || { grep -E '^(PASS|FAIL|[0-9]+ passed)|Error' build/placement_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|[0-9]+ passed)' build/placement_check.log
 
 # The top's feed points in its sign-off configuration, copied from the power
 # grid stage's report. The check fails when the two differ.

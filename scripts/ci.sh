@@ -53,6 +53,7 @@ layout_checks() {
   step slice-equivalence make slice-equivalence
   step floorplan-check make floorplan-check
   step floorplan-check-bad-inputs make floorplan-check-test
+  step placement-check-bad-inputs make placement-check-test
   signoff_step slice-early signoff/mre_slice.toml --early build/mre_slice/global_place.def
   step top-synthesis make top-synth
   step slice-abstract make slice-abstract
@@ -76,7 +77,7 @@ failed=$(grep -c '^fail ' "$results")
 failures=($(sed -n 's/^fail //p' "$results"))
 
 # a group that died before its last step counts as a failure
-steps=19
+steps=20
 if [ $((passed + failed)) -ne "$steps" ]; then
   echo "only $((passed + failed)) of $steps steps gave a verdict"
   failed=$((failed + 1))
