@@ -233,22 +233,42 @@ check scan_chains "$chains chains, each from scan_in\[i\] to scan_out\[i\]" {
   set measured "lengths [join $lengths " "]"
 }
 
-check scan_coverage "every flop a scan flop on exactly one chain" {
-  set flops [get_cells -filter "ref_name =~ *DFF* || ref_name =~ SDF* || ref_name =~ DHL* || ref_name =~ DLL*"]
-  foreach flop $flops {
-    if {![dict exists $chain_of [sta::sta_to_db_inst $flop]]} {lappend faults "[get_full_name $flop] ([get_property $flop ref_name])"}
-  }
-  set measured "[dict size $chain_of] of [llength $flops] flops on a chain"
+# Spare flops (spare_*) are on no chain and have SE tied low, so the scan rules
+# leave them out while their output drives nothing. A spare that a metal fix
+# takes into use counts like any other flop.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {return 0}
+  set output [$inst findITerm QN]
+  expr {$output ne "NULL" && [$output getNet] eq "NULL"}
 }
 
-check scan_enable "SE of every scan flop and clock gate from scan_en, through buffers or inverter pairs" {
+check scan_coverage "every flop but the unused spares a scan flop on exactly one chain" {
+  set flops [get_cells -filter "ref_name =~ *DFF* || ref_name =~ SDF* || ref_name =~ DHL* || ref_name =~ DLL*"]
+  set spares 0
+  foreach flop $flops {
+    set inst [sta::sta_to_db_inst $flop]
+    if {[unused_spare $inst]} {
+      incr spares
+    } elseif {![dict exists $chain_of $inst]} {
+      lappend faults "[get_full_name $flop] ([get_property $flop ref_name])"
+    }
+  }
+  set measured "[dict size $chain_of] of [expr {[llength $flops] - $spares}] flops on a chain, $spares unused spare flops left out"
+}
+
+check scan_enable "SE of every scan flop but the unused spares and of every clock gate from scan_en, through buffers or inverter pairs" {
   set enabled [reach [[$block findBTerm scan_en] getNet] SE {}]
   set cells [get_cells -filter "ref_name =~ SDFH* || ref_name =~ ICG*"]
+  set spares 0
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {![dict exists $enabled $inst] || [dict get $enabled $inst]} {lappend faults "[get_full_name $cell]/SE"}
+    if {[unused_spare $inst]} {
+      incr spares
+    } elseif {![dict exists $enabled $inst] || [dict get $enabled $inst]} {
+      lappend faults "[get_full_name $cell]/SE"
+    }
   }
-  set measured "[llength $cells] SE pins"
+  set measured "[expr {[llength $cells] - $spares}] SE pins, $spares of unused spares left out"
 }
 
 finish

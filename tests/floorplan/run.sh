@@ -98,6 +98,7 @@ enable_from_reset scan_enable
 plain_flop scan_coverage
 side_pin_layer pins_side
 side_pin_low pins_side
+spare_flop_used scan_coverage scan_enable
 wide_core utilization macro_bank1
 EOF
   for def in "$work"/cases/*.def; do
