@@ -21,9 +21,12 @@ if {![info exists level]} {
 # taps (CORE WELLTAP), end caps, macros and hardened blocks are left out.
 set excluded_types {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
 
+# Spare cells and their ties (spare_*) count as standard cells here, since
+# they stay in the layout whether or not a fix uses them.
 check slvt_share_$level "at most $slvt_limit% of standard cells" {
   set cells 0
   set slvt 0
+  set spares 0
   set left_out 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -33,13 +36,17 @@ check slvt_share_$level "at most $slvt_limit% of standard cells" {
       continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
   set share [percent $slvt $cells]
   list [expr {$share <= $slvt_limit}] \
-    [format "%.1f%% (%d SLVT of %d standard cells; %d fill, decap, tap and macro instances left out)" $share $slvt $cells $left_out]
+    [format "%.1f%% (%d SLVT of %d standard cells, %d of them spare and tie cells; %d fill, decap, tap and macro instances left out)" \
+      $share $slvt $cells $spares $left_out]
 }
 
 # Each flop's clock is traced back through buffers and inverters. It is gated
@@ -89,22 +96,31 @@ proc clock_source {net} {
   return "no source within 64 buffers"
 }
 
-check gated_flops_$level "at least $gated_least% of flops" {
+# A spare flop whose clock is tied low (spare_*, clock from a TIELO) has no
+# clock to gate, so it is counted apart and left out of the share. A spare
+# that a fix has put on the clock counts like any flop.
+check gated_flops_$level "at least $gated_least% of flops, unused spares aside" {
   set flops 0
   set gated 0
   set ungated 0
+  set spares 0
   set other {}
   foreach inst [$block getInsts] {
     if {![is_flop [$inst getMaster]]} {
       continue
     }
-    incr flops
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      incr flops
       lappend other "[$inst getName] (open clock)"
       continue
     }
     set source [clock_source [$pin getNet]]
+    if {[string match spare_* [$inst getName]] && [string match TIELO* $source]} {
+      incr spares
+      continue
+    }
+    incr flops
     if {$source eq "gate"} {
       incr gated
     } elseif {$source eq "port $clock_port"} {
@@ -114,7 +130,8 @@ check gated_flops_$level "at least $gated_least% of flops" {
     }
   }
   set share [percent $gated $flops]
-  set text [format "%.1f%% (%d of %d flops behind a clock gate, %d straight from %s" $share $gated $flops $ungated $clock_port]
+  set text [format "%.1f%% (%d of %d flops behind a clock gate, %d straight from %s, %d spare flops with the clock tied low left out" \
+    $share $gated $flops $ungated $clock_port $spares]
   if {[llength $other]} {
     append text ", [llength $other] from elsewhere: [examples $other]"
   }

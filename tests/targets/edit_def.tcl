@@ -54,6 +54,18 @@ switch [setting CASE] {
       }
     }
   }
+  tied_clock {
+    # A flop that is no spare takes its clock from a spare flop's tie.
+    set tie [[instance spare_flop_0] findITerm CLK]
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect [$tie getNet]
+        break
+      }
+    }
+  }
   channel_wide {
     set inst [instance u_slice1]
     lassign [$inst getLocation] x y

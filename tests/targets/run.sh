@@ -79,7 +79,7 @@ make_def() {
 }
 
 # Vt mix and clock gating of the slice
-for case in slvt_heavy ungated; do
+for case in slvt_heavy ungated tied_clock; do
   make_def "$slice_def" $case
 done
 CELLS_DEF=$slice_def run $work/cells_good $LAYOUT scripts/targets/cell_checks.tcl
@@ -88,6 +88,8 @@ CELLS_DEF=$work/cases/slvt_heavy.def run $work/slvt_heavy $LAYOUT scripts/target
 expect slvt_heavy $work/slvt_heavy fail slvt_share_mre_slice '!gated_flops_mre_slice'
 CELLS_DEF=$work/cases/ungated.def run $work/ungated $LAYOUT scripts/targets/cell_checks.tcl
 expect ungated $work/ungated fail gated_flops_mre_slice '!slvt_share_mre_slice'
+CELLS_DEF=$work/cases/tied_clock.def run $work/tied_clock $LAYOUT scripts/targets/cell_checks.tcl
+expect tied_clock $work/tied_clock fail gated_flops_mre_slice '!slvt_share_mre_slice'
 
 # Outline, pins and layers of the top. The placed top has no routes, so
 # signal_route_layers fails on it; route_m6 shows that item passing.
