@@ -22,7 +22,7 @@ TOP_FLOW_SDC := constraints/mre_top_flow.sdc
 .PHONY: slice-synth slice-floorplan slice-power-grid slice-scan-swap slice-global-place
 .PHONY: slice-scan-stitch slice-place slice-synth-equivalence slice-equivalence clean-slice
 .PHONY: top top-synth ci floorplan-check floorplan-check-test floorplan-check-final scan-leaves-test
-.PHONY: feed-points feed-points-check feed-points-test
+.PHONY: placement-check-test feed-points feed-points-check feed-points-test
 .PHONY: pictures signoff
 .PHONY: slice-cts slice-route slice-eco slice-finish slice-gds slice-views
 
@@ -69,6 +69,14 @@ floorplan-check-final: $(SLICE_DIR)/final.def
 scan-leaves-test: $(SLICE_DIR)/detail_place.odb
 	STAGE_IN=$(SLICE_DIR)/detail_place.odb FLOW_SDC=$(SLICE_FLOW_SDC) MACROS="$(SLICE_MACROS)" \
 	  LAYOUT="$(LAYOUT)" sh tests/scan/leaves_test.sh
+
+# The layout stages' unclocked register rule on the placed slice, and on
+# registers unclocked in the session
+placement-check-test: $(SLICE_DIR)/detail_place.odb
+	STAGE_IN=$< FLOW_SDC=$(SLICE_FLOW_SDC) MACROS="$(SLICE_MACROS)" \
+	  $(LAYOUT) -log build/placement_check.log tests/placement/unclocked.tcl > /dev/null \
+	  || { grep -E '^(PASS|FAIL|[0-9]+ passed)|Error' build/placement_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|[0-9]+ passed)' build/placement_check.log
 
 # The top's feed points in its sign-off configuration, copied from the power
 # grid stage's report. The check fails when the two differ.
