@@ -92,7 +92,7 @@ proc path_class {end start} {
 
 set lines [list [format "%-20s %-4s %6s %10s %10s %10s" class corner ends "mean diff" "worst diff" "worst end"]]
 set dump [open $::env(REPORT).tsv w]
-foreach corner {ff tt} {
+foreach corner {ff tt ss} {
   set slacks [signoff_slacks $::env(SIGNOFF_TIMING)/func/[string toupper $corner]/sta.tsv]
   set table [dict create]
   dict for {end entry} $slacks {
