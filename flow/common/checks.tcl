@@ -17,7 +17,8 @@ proc placement_faults {legal} {
   }
 
   # Spare flops have their clock tied low until a metal fix takes one into use,
-  # so they are the only registers that may stand unclocked.
+  # so an unused one, with its clock from a TIELO and its output free, is the
+  # only register that may stand unclocked.
   with_output_to_variable report {
     check_setup -verbose -no_clock
   }
@@ -26,7 +27,7 @@ proc placement_faults {legal} {
       continue
     }
     set inst [[block] findInst [file dirname $clock_pin]]
-    if {$inst ne "NULL" && [string match spare_* [$inst getName]]} {
+    if {$inst ne "NULL" && [string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
       set net [[$inst findITerm CLK] getNet]
       if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
           && [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {

@@ -27,8 +27,8 @@ if {$spare eq "NULL"} {
 set tie_net [[$spare findITerm CLK] getNet]
 
 # The flow marks spares and their ties dont_touch, which odb keeps from edits.
-unset_dont_touch [get_cells spare_flop_0]
-unset_dont_touch [get_nets [$tie_net getName]]
+unset_dont_touch [get_cells spare_*]
+unset_dont_touch [get_nets spare_*_in]
 
 expect good ""
 
@@ -47,6 +47,15 @@ set spare_clock [$spare findITerm CLK]
 $spare_clock disconnect
 expect open_spare_clock "unclocked register pin spare_flop_0/CLK"
 $spare_clock connect $tie_net
+
+# A spare flop that a fix uses, with its clock still tied low
+set output [odb::dbNet_create [block] spare_flop_0_used]
+[$spare findITerm QN] connect $output
+set gate [[block] findInst spare_nand2_0]
+set input [$gate findITerm A]
+$input disconnect
+$input connect $output
+expect used_spare "unclocked register pin spare_flop_0/CLK"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || $passed == 0}]
