@@ -20,9 +20,9 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # Slice port budgets, as the constraints give them: the top's measured share at
-# SS with a margin, the reset from the top's register under the pin, and the
-# scan chains at the top's budgets plus 50 ps. The side inputs come from the
-# top's registers, which keep them 25 ps after the mean clock arrival at least.
+# SS with a margin, and the reset from the top's register under the pin. The
+# side inputs come from the top's registers, which keep them 25 ps after the
+# mean clock arrival at least.
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]

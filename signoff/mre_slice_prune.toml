@@ -20,52 +20,53 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # Slice port budgets, as the constraints give them: the top's measured share at
-# SS with a margin, the reset from the top's register under the pin, and the
-# scan chains at the top's budgets plus 50 ps.
+# SS with a margin, and the reset from the top's register under the pin. The
+# side inputs come from the top's registers, which keep them 25 ps after the
+# mean clock arrival at least.
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-input_ns = [0.0, 0.675]
-output_ns = [0.0, 0.95]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = "credit_*"
 modes = ["func"]
-input_ns = [0.0, 0.84]
+input_ns = [0.0, 0.78]
 
 [[timing.port]]
 name = "copy_*"
 modes = ["func"]
-output_ns = [0.0, 0.95]
+output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "tok_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.025, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.025, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "tbl_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.025, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "rel_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.025, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.675]
 
 [[timing.port]]
@@ -75,6 +76,26 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.675]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "tok_credit"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = "cfg_credit"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = "tbl_*"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = "rel_*"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
 
 [[timing.port]]
 name = "*"
