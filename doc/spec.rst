@@ -386,6 +386,73 @@ The macros' clock pins hang on the register tree, not on a tree of their own,
 because each picosecond by which a macro is clocked after its launching
 registers must be made up by hold buffers at its inputs.
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired three times at each level, and each repair only touches the
+ends that miss its margin. The clock tree stage repairs to 0 ps on placement
+estimates, the routing stage to its margin on global routes, and a hold ECO
+on the routed database to its margin on the extraction. Sign-off judges hold
+at SS, TT and FF, so the ECO looks at all three. The margins follow from the
+gap between the flow's timer and sign-off's at the same endpoints, measured on
+run 013's layouts (run 016):
+
+========== ============== ============================ ================ =================
+Level      Stage          Wires                        Worst gap        Margin
+========== ============== ============================ ================ =================
+slice      clock tree     placement estimate           (not measured)   0 ps
+slice      routing        global routes                12.7 ps          8 ps
+slice      hold ECO       extraction                   3.6 ps           5 ps
+top        clock tree     placement estimate           (not measured)   0 ps
+top        routing        global routes                17.0 ps,         12 ps
+                                                       47.6 ps at one
+                                                       port path
+top        hold ECO       extraction                   10.6 ps (ports), 11 ps from ports,
+                                                       5.3 ps (others)  6 ps from others
+========== ============== ============================ ================ =================
+
+The gap is sign-off's slack less the flow's, at every endpoint that sign-off
+reads under 30 ps. On global routes it is 0.3 ps on average and its worst
+value is a tail of a few endpoints, so the routing stage takes a margin below
+the worst gap, and the ECO, which adds one delay cell sized to the miss in
+front of each short endpoint, mends the few that come out short. The ECO's
+margins cover the worst gap on the extraction.
+
+Three causes made most of the hold cells of release 1.0 (run 013), and each is
+met where it arises:
+
+- The port delays count from the register clock pin nearest the registers'
+  mean arrival. The router's timer does not flag the SRAMs as macros, so the
+  sign-off helper took an SRAM clock pin there, 8 to 12 ps after the
+  registers' mean at the top. The layout scripts now name the register
+  themselves by the same rule (``register_reference`` in the kit script).
+- The router's timer counts that reference pin's late arrival into the hold
+  check of an output, and sign-off's timer its early arrival. At FF the two
+  were 34 ps apart at the top. The flow's constraints therefore give the
+  outputs a minimum delay 30 ps above sign-off's zero at the top and 15 ps in
+  the slice, which keeps the flow at least as strict as sign-off at every
+  corner. On run 013's top the copy outputs had 82 to 108 ps of hold slack in
+  sign-off, and no copy bit is launched ahead of the mean clock arrival. Their
+  hold cells (1,150 on the copy ports alone) answered a gap between the two
+  timers, not a need of the design.
+- The scan chains were stitched by location before the tree existed, so about
+  two thirds of the hops went from one clock leaf to another, where skew and
+  the 5% derate of the unshared clock path needed a hold cell at most hops.
+  The chains are now restitched by leaf after the tree (see `Test`_).
+
+Repair uses the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in the regular
+threshold, which give 20 to 40 ps at FF in one cell. They are allowed only
+while hold is repaired, because setup repair takes them for small buffers and
+then spends 100 ps at SS in one of them. Hold repair keeps 100 ps of setup
+slack at the top, where it once slowed a buffer that ``credit_up`` shares with
+the clock gate of the up-tree output.
+
+The side inputs of the slice come from registers of the top, whose data
+reached the slice pins no sooner than 46 ps after the mean clock arrival at
+FF on run 013's top without its hold cells. The slice counts on 25 ps of that
+(the minimum input delay of those ports), and the flat-timing script holds the
+top to it.
+
 Reset
 ~~~~~
 
