@@ -120,7 +120,7 @@ $(PRUNE_SLICE_DIR)/final.gds: $(PRUNE_SLICE_DIR)/gds.digest
 	@grep -E '^\[(ERROR|WARNING)\]' $(PRUNE_SLICE_DIR)/logs/gds.log || true
 
 $(PRUNE_VIEWS_DIR)/views.digest: $(PRUNE_SLICE_DIR)/final.odb FORCE
-	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER) constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc,$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
+	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
 
 $(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
 	@rm -f $(PRUNE_VIEWS_DIR)/mre_slice*
@@ -131,8 +131,6 @@ $(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
 	  $(LAYOUT) -log $(PRUNE_SLICE_DIR)/logs/views_$(corner).log flow/slice/abstract.tcl &&) true
 	cp $(PRUNE_SLICE_DIR)/final.v $(PRUNE_VIEWS_DIR)/mre_slice.v
 	cp $(PRUNE_SLICE_DIR)/final.spef $(PRUNE_VIEWS_DIR)/mre_slice.spef
-	cp constraints/mre_slice_func.sdc $(PRUNE_VIEWS_DIR)/mre_slice_func.sdc
-	cp constraints/mre_slice_shift.sdc $(PRUNE_VIEWS_DIR)/mre_slice_shift.sdc
 	@test -s $@
 
 # The top is not changed, so its routed DEF is merged again with the revision's
