@@ -85,12 +85,12 @@ $(SLICE_DIR)/reports/layout.png: $(SLICE_DIR)/final.gds
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 
 # Views for the top from the routed slice: abstract LEF, Liberty of each corner in a
-# session of its own, netlist, SPEF and the modes' SDC
+# session of its own, netlist and SPEF
 VIEWS_DIR := $(SLICE_DIR)/views
 VIEW_CORNERS := SS TT FF
 
 $(VIEWS_DIR)/views.digest: $(SLICE_DIR)/final.odb FORCE
-	$(call digest,$(SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER) constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc,$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
+	$(call digest,$(SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
 
 $(VIEWS_DIR)/mre_slice.lef: $(VIEWS_DIR)/views.digest
 	@rm -f $(VIEWS_DIR)/mre_slice*
@@ -101,8 +101,6 @@ $(VIEWS_DIR)/mre_slice.lef: $(VIEWS_DIR)/views.digest
 	  $(LAYOUT) -log $(SLICE_DIR)/logs/views_$(corner).log flow/slice/abstract.tcl &&) true
 	cp $(SLICE_DIR)/final.v $(VIEWS_DIR)/mre_slice.v
 	cp $(SLICE_DIR)/final.spef $(VIEWS_DIR)/mre_slice.spef
-	cp constraints/mre_slice_func.sdc $(VIEWS_DIR)/mre_slice_func.sdc
-	cp constraints/mre_slice_shift.sdc $(VIEWS_DIR)/mre_slice_shift.sdc
 	@test -s $@
 
 # Equivalence with the RTL. eqcheck refuses a path through a link and inputs in its

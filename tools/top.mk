@@ -120,9 +120,9 @@ $(TOP_DIR)/reports/layout.png: $(TOP_DIR)/final.gds
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 # Hand-off views of the routed top: GDS, abstract LEF, Liberty of each corner in
-# a session of its own, netlist, SPEF and the modes' SDC
+# a session of its own, netlist and SPEF
 $(TOP_VIEWS_DIR)/views.digest: $(TOP_DIR)/final.gds FORCE
-	$(call digest,$(TOP_DIR)/final.digest $(TOP_DIR)/gds.digest flow/top/views.tcl $(LAYOUT_COMMON) $(TOP_FLOW_SDC) constraints/mre_top_func.sdc constraints/mre_top_shift.sdc,$(LAYOUT_VERSION) $(TOP_MACROS) $(VIEW_CORNERS))
+	$(call digest,$(TOP_DIR)/final.digest $(TOP_DIR)/gds.digest flow/top/views.tcl $(LAYOUT_COMMON) $(TOP_FLOW_SDC),$(LAYOUT_VERSION) $(TOP_MACROS) $(VIEW_CORNERS))
 
 $(TOP_VIEWS_DIR)/mre_top.lef: $(TOP_VIEWS_DIR)/views.digest
 	@rm -f $(TOP_VIEWS_DIR)/mre_top*
@@ -135,6 +135,4 @@ $(TOP_VIEWS_DIR)/mre_top.lef: $(TOP_VIEWS_DIR)/views.digest
 	cp $(TOP_DIR)/final.gds $(TOP_VIEWS_DIR)/mre_top.gds
 	cp $(TOP_DIR)/final.v $(TOP_VIEWS_DIR)/mre_top.v
 	cp $(TOP_DIR)/final.spef $(TOP_VIEWS_DIR)/mre_top.spef
-	cp constraints/mre_top_func.sdc $(TOP_VIEWS_DIR)/mre_top_func.sdc
-	cp constraints/mre_top_shift.sdc $(TOP_VIEWS_DIR)/mre_top_shift.sdc
 	@test -s $@
