@@ -80,8 +80,9 @@ PRUNE_TOP_DIR := build/mre_top_prune
 include tools/prune.mk
 
 .PHONY: prune-slice prune-eco prune-finish prune-gds prune-views prune-top-gds prune-check prune-check-test
+.PHONY: prune-frozen-except prune-frozen-except-check prune-frozen-except-test
 
-prune-slice: prune-gds prune-views prune-check
+prune-slice: prune-gds prune-views prune-check prune-frozen-except-check
 prune-eco: $(PRUNE_SLICE_DIR)/route.odb
 prune-finish: $(PRUNE_SLICE_DIR)/final.odb
 prune-gds: $(PRUNE_SLICE_DIR)/final.gds
@@ -159,3 +160,14 @@ prune-check: $(PRUNE_SLICE_DIR)/final.odb
 # with a power grid line missing, must each fail.
 prune-check-test: $(PRUNE_SLICE_DIR)/final.odb
 	sh eco/check_prune_test.sh $(SLICE_DIR)/final.def $(PRUNE_SLICE_DIR)/final.def $(PRUNE_DIR)/check_test
+
+# The cells that the ECO removed, copied into the revision's frozen placement
+# exceptions. The check fails when the configuration lists other cells.
+prune-frozen-except: $(PRUNE_SLICE_DIR)/route.odb
+	python3 scripts/frozen_except.py
+
+prune-frozen-except-check: $(PRUNE_SLICE_DIR)/route.odb
+	python3 scripts/frozen_except.py --check
+
+prune-frozen-except-test: $(PRUNE_SLICE_DIR)/route.odb
+	sh tests/frozen_except/run.sh

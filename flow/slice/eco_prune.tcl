@@ -537,6 +537,13 @@ set file [open $reports/eco.txt w]
 puts $file [join $lines \n]
 close $file
 
+# Removed cells, one a line, for the revision's frozen placement check
+set file [open $reports/eco_removed.txt w]
+foreach name [lsort -dictionary $removed] {
+  puts $file $name
+}
+close $file
+
 save_stage $::env(STAGE_OUT)
 
 if {$signal} {
