@@ -62,8 +62,10 @@ clock tree against run 013's routed DEF, and its goals read::
     goals | cells_moved | pass | 0 (at most 300)
 
 The command also counted 41 cells removed, none resized and 297 nets
-rerouted. The limit of 158 on ``cells_added`` is the specification's locked
-goal; the project's own check holds the gates to 150 and the flops to 8::
+rerouted. The limit of 158 on ``cells_added`` is the specification's 150
+gates and 8 flops taken together, as the revision's own goal in
+``signoff/mre_slice_prune.toml``, and no locked file holds it. The project's
+own check holds the gates to 150 and the flops to 8::
 
     gates added: 88 (at most 150), flops added: 0 (at most 8)
     PASS: macros, pins and the power grid as in the base
