@@ -64,6 +64,7 @@ cat build/signoff_run/own_checks.out
 step targets-prune make -k targets TARGETS_DIR=build/targets_prune \
   SLICE_SIGNOFF=build/signoff/mre_slice_prune TOP_SIGNOFF=build/signoff/mre_top_prune \
   SLICE_VIEW_LEF=build/mre_slice_prune/views/mre_slice.lef \
+  TOP_VIEW_SLICE=build/mre_slice_prune TOP_VIEW_LIB=build/mre_top_prune/views/mre_top \
   TARGET_SOURCES=build/prune/src "TARGET_WORKLOAD=+test=workload +prune"
 
 passed=$(grep -c '^pass ' "$results")

@@ -152,6 +152,28 @@ SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree \
 expect flat_no_tree $work/flat_no_tree fail constraints_func_SS '!design_func_SS'
 grep -q '^FAIL constraints_func_SS .*no clock tree' $work/flat_no_tree || result fail flat_no_tree_text "the failure does not say 'no clock tree'"
 
+# The top's own views on the routed databases that they were written from: the
+# top's Liberty passes, and a copy whose copy_ outputs are 20 ps early fails on
+# that group alone
+views_netlists="SLICE_NETLIST=build/mre_slice/final.v TOP_NETLIST=build/mre_top/final.v"
+views_spefs="SLICE_SPEF_SS=build/mre_slice/final.spef SLICE_SPEF_FF=build/mre_slice/final.spef"
+views_spefs="$views_spefs TOP_SPEF_SS=build/mre_top/final.spef TOP_SPEF_FF=build/mre_top/final.spef"
+top_lib=build/mre_top/views/mre_top
+mkdir -p $work/views
+for corner in SS FF; do
+  python3 tests/targets/shift_liberty.py ${top_lib}_$corner.lib $work/views/mre_top_$corner.lib copy_ -20 \
+    > $work/views/shift_$corner.log 2>&1 || echo "the view was not shifted, see $work/views/shift_$corner.log"
+done
+top_views() {
+  run $work/$1 env $views_netlists $views_spefs TOP_VIEW_LIB=$2 TOP_VIEWS_SESSIONS="func SS func FF" \
+    TOP_VIEWS_OUT=$work/$1.sessions tclsh scripts/targets/top_views.tcl
+}
+top_views views_good $top_lib
+expect views_good $work/views_good pass '!setup_copy_out_func_SS' '!hold_copy_out_func_FF' '!setup_desc_in_func_SS'
+top_views views_copy_early $work/views/mre_top
+expect views_copy_early $work/views_copy_early fail setup_copy_out_func_SS hold_copy_out_func_FF \
+  '!setup_desc_in_func_SS' '!setup_up_out_func_SS' '!hold_reset_in_func_FF'
+
 # Clock tree: the placed slice has none, and the copy with a tree is measured
 clock_tree() {
   CLOCK_LEVELS=slice CLOCK_CORNERS=SS CLOCK_OUT=$work/$1.sessions SLICE_NETLIST=$2 SLICE_SPEF_SS=$3 \
