@@ -33,7 +33,7 @@ endif
 VIEWS = SLICE_NETLIST=$(SLICE_VIEW_NETLIST) TOP_NETLIST=$(TOP_VIEW_NETLIST) \
   $(foreach corner,SS TT FF,SLICE_SPEF_$(corner)=$(SLICE_SPEF_$(corner)) TOP_SPEF_$(corner)=$(TOP_SPEF_$(corner)))
 
-TARGET_CHECKS := targets-cells targets-outline targets-ir targets-flat targets-clock-tree targets-power
+TARGET_CHECKS := targets-cells targets-outline targets-ir targets-flat targets-clock-tree targets-power targets-top-views
 .PHONY: targets $(TARGET_CHECKS) targets-placed-views targets-activity targets-test targets-grid-ir
 
 targets: $(TARGET_CHECKS)
@@ -92,6 +92,18 @@ targets-flat:
 
 targets-clock-tree:
 	$(VIEWS) STA="$(TARGET_TIMER)" CLOCK_OUT=$(TARGETS_DIR)/clock_tree tclsh scripts/targets/clock_tree.tcl
+
+# The top's own Liberty views at SS and FF against the flat design, port group
+# by port group, in laypnr sessions two at a time. The flat design is the
+# routed netlists and SPEF that the views were written from, which the
+# hand-off folders hold, since sign-off's own extraction differs from it.
+TOP_VIEW_LIB ?= $(TOP_VIEWS_DIR)/mre_top
+TOP_VIEW_SLICE ?= $(SLICE_DIR)
+targets-top-views:
+	SLICE_NETLIST=$(TOP_VIEW_SLICE)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  $(foreach corner,SS FF,SLICE_SPEF_$(corner)=$(TOP_VIEW_SLICE)/final.spef TOP_SPEF_$(corner)=$(TOP_DIR)/final.spef) \
+	  STA="$(TARGET_TIMER)" TOP_VIEW_LIB=$(TOP_VIEW_LIB) TOP_VIEWS_OUT=$(TARGETS_DIR)/top_views \
+	  tclsh scripts/targets/top_views.tcl
 
 # Idle power. The simulator runs the workload on the final netlists three times:
 # whole, for its verdict and windows, then once for each window's activity,
