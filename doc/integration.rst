@@ -260,7 +260,8 @@ File                      Contents
 ``_TT.spef``,             one file under each corner's name
 ``_FF.spef``
 ``_func.sdc``,            the constraints of the functional and the scan shift
-``_shift.sdc``            mode, as committed
+``_shift.sdc``            mode, written from the routed layout so that they
+                          read without any other file
 ========================= =====================================================
 
 The three SPEF files of a folder are the same extraction. The kit has one set
@@ -271,6 +272,79 @@ README show that the three files are identical.
 
 The macros have only a typical timing view, which we derate by 10% at every
 corner, so the Liberty figures of paths through them are estimates.
+
+Our committed constraints count every port delay from the mean clock arrival
+at the level's registers, and they find the register nearest that mean on
+the routed layout through a helper script of the sign-off command. The chip
+has no such script, so each hand-off SDC is written again by
+``scripts/handoff_sdc.tcl``. It reads the level's final database, its SPEF
+and the mode's committed constraints with SS, TT and FF loaded, and writes
+them out with ``write_sdc``. Every port delay then names one reference pin
+(``-reference_pin``), the clock pin of the register that stays nearest the
+mean arrival over the three corners. The clock is propagated, so the chip
+must time the block with its SPEF. The header of each file gives the
+reference pin and the arrivals below, with the worst setup and hold slacks
+that the constraints give on the SPEF.
+
+=================== ===================================================== ======================== ========================
+Level, revision     Reference pin                                         Mean register arrival    Reference pin arrival
+                                                                          SS, TT, FF (ps)          SS, TT, FF (ps)
+=================== ===================================================== ======================== ========================
+slice, base         ``u_lookup.u_table_fifo.words[0][128]$_DFFE_PP_/CLK`` 287.8, 210.8, 167.5      287.8, 210.8, 167.4
+slice, pruning      ``u_lookup.u_table_fifo.words[0][135]$_DFFE_PP_/CLK`` 287.8, 210.8, 167.5      287.9, 210.9, 167.5
+top, both           ``g_bank[2].u_bank.owed_up[204]$_SDFFE_PP0P_/CLK``    429.7, 316.7, 252.8      429.8, 316.7, 252.8
+=================== ===================================================== ======================== ========================
+
+The arrivals are counted from the edge at ``clk``, over the level's own
+5,354 registers of a slice and 6,918 of the top, without clock gates, macros
+and the slices' registers. They were measured by ``make handoff`` at commit
+``4f318db``, on layouts built from the release's sources. The two modes
+share the reference pin, since they share the tree. Sign-off reads the
+committed constraints in one session per corner and so may choose a
+different register at each corner, but every choice lies within 0.1 ps of
+the mean here. The top's functional constraints add the SRAM derate of the
+slices' group banks only when the top is timed flat, with the slices' own
+netlists, and the top's hand-off SDC has no such lines. A flat analysis must
+take that derate from the slice's file.
+
+``make handoff`` reads every hand-off SDC back with
+``scripts/check_handoff_sdc.tcl`` before it writes a folder's
+``README.txt``. Each file is read at SS, TT and FF, each in a session that
+has only the folder's netlist and SPEF, the kit's and the macros' Liberty,
+and for the top the slice's Liberty from the same revision. The check fails
+on a ``source`` command or a sign-off path, on a query that matches nothing,
+and on a worst setup or hold slack more than 0.5 ps from the header's. At
+commit ``4f318db`` all 24 sessions passed, with the header's slacks to the
+0.1 ps that the header gives. ``make handoff-sdc-test`` shows the check
+failing on a file that sources the helper, on one with the top's port names
+and on a written file with a shorter period.
+
+``make targets-top-views`` times the top through its own Liberty views. The
+top is first timed flat, with its four slices, as the flat timing check
+does, then as one cell of its SS and FF view in a wrapper with the same
+ports. Both read the mode's constraints with port delays from the edge at
+``clk``, and each port group's worst setup and hold slack must agree within
+5 ps. The flat design is the routed netlists and SPEF that the views were
+written from, which are also the hand-off folders'. At commit ``4f318db``
+both revisions passed all 68 items of the two modes, within 1.7 ps
+(``scan_out`` setup in the shift mode). A copy of the view with the ``copy_``
+outputs 20 ps early failed those outputs' four items alone. The views'
+setup and hold arcs carry the block's on-chip variation derates, and their
+clock-to-output arcs do not. The chip must therefore derate the block's cell
+delays by 5%, as our constraints do. Without that derate a trial of the
+check read the output groups' setup slack 39 to 41 ps better at SS, and
+their hold slack 29 to 31 ps better.
+
+Sign-off extracts the layout again, with via resistances of its own setting,
+and its parasitics differ from the flow's, which the views and the hand-off
+SPEF carry. On sign-off's extraction of the same base layouts (its parasitics
+check alone, ``--only parasitics``), the flat figures differed from the
+views by up to 17.4 ps, at the reset input: 17.4 ps more setup slack at SS
+and 12.9 ps less hold slack. The ``up_`` outputs differed by up to 8.6 ps,
+``scan_en`` by 6.7 ps, the descriptor inputs by 5.9 ps, the ``copy_``
+outputs by 5.6 ps and the other groups by at most 4.4 ps. The views, and the
+SPEF that comes with them, are therefore up to 13 ps optimistic for hold at
+``rst_n`` against sign-off's extraction.
 
 The pruning revision changes only the slice. Its top is the base top's routed
 layout, unchanged, so its netlist and SPEF are the base top's files. Its GDS
@@ -292,9 +366,13 @@ The checks that have been run on these views are these:
   revisions.
 - Sign-off times the top with the slice's Liberty as given, and it does not
   compare that Liberty with the slice's layout.
-- No run has judged the top's own LEF and Liberty views, in either revision.
-  The pruned top's views have been built but not signed off. Its LEF is the
-  same file as the base top's, as the two READMEs' checksums show.
+- The top's own Liberty views of both revisions agree with the flat design
+  within 1.7 ps at every port group (``make targets-top-views``, above). No
+  run has judged the top's LEF, and the pruned top's views have not been
+  signed off. Its LEF is the same file as the base top's, as the two
+  READMEs' checksums show.
+- Every hand-off SDC reads alone at each corner with no unmatched query and
+  gives the slacks of the committed constraints (above).
 
 Source-pruning revision
 -----------------------
