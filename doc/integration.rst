@@ -296,7 +296,7 @@ top, both           ``g_bank[2].u_bank.owed_up[204]$_SDFFE_PP0P_/CLK``    429.7,
 =================== ===================================================== ======================== ========================
 
 The arrivals are counted from the edge at ``clk``, over the level's own
-5,354 registers of a slice and 6,918 of the top, without clock gates, macros
+5,351 registers of a slice and 6,910 of the top, without clock gates, macros
 and the slices' registers. They were measured by ``make handoff`` at commit
 ``4f318db``, on layouts built from the release's sources. The two modes
 share the reference pin, since they share the tree. Sign-off reads the
