@@ -298,7 +298,7 @@ top, both           ``g_bank[2].u_bank.owed_up[204]$_SDFFE_PP0P_/CLK``    429.7,
 The arrivals are counted from the edge at ``clk``, over the level's own
 5,351 registers of a slice and 6,910 of the top, without clock gates, macros
 and the slices' registers. They were measured by ``make handoff`` at commit
-``4f318db``, on layouts built from the release's sources. The two modes
+``58044f6``, on layouts built from the release's sources. The two modes
 share the reference pin, since they share the tree. Sign-off reads the
 committed constraints in one session per corner and so may choose a
 different register at each corner, but every choice lies within 0.1 ps of
@@ -314,7 +314,7 @@ has only the folder's netlist and SPEF, the kit's and the macros' Liberty,
 and for the top the slice's Liberty from the same revision. The check fails
 on a ``source`` command or a sign-off path, on a query that matches nothing,
 and on a worst setup or hold slack more than 0.5 ps from the header's. At
-commit ``4f318db`` all 24 sessions passed, with the header's slacks to the
+commit ``58044f6`` all 24 sessions passed, with the header's slacks to the
 0.1 ps that the header gives. ``make handoff-sdc-test`` shows the check
 failing on a file that sources the helper, on one with the top's port names
 and on a written file with a shorter period.
@@ -325,7 +325,7 @@ does, then as one cell of its SS and FF view in a wrapper with the same
 ports. Both read the mode's constraints with port delays from the edge at
 ``clk``, and each port group's worst setup and hold slack must agree within
 5 ps. The flat design is the routed netlists and SPEF that the views were
-written from, which are also the hand-off folders'. At commit ``4f318db``
+written from, which are also the hand-off folders'. At commit ``58044f6``
 both revisions passed all 68 items of the two modes, within 1.7 ps
 (``scan_out`` setup in the shift mode). A copy of the view with the ``copy_``
 outputs 20 ps early failed those outputs' four items alone. The views'
