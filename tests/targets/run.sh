@@ -145,7 +145,7 @@ SDC_DIR=$work/sdc FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat \
 expect flat_fast $work/flat_fast fail slack_func_SS crossing_func_SS '!design_func_SS'
 
 # Flat timing of the placed levels, which have no clock tree yet
-SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree \
+SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree.sessions \
   SLICE_NETLIST=$placed/mre_slice.v TOP_NETLIST=$placed/mre_top.v \
   SLICE_SPEF_SS=$placed/mre_slice.spef TOP_SPEF_SS=$placed/mre_top.spef \
   run $work/flat_no_tree tclsh scripts/targets/flat_timing.tcl
