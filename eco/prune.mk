@@ -80,8 +80,9 @@ PRUNE_TOP_DIR := build/mre_top_prune
 include tools/prune.mk
 
 .PHONY: prune-slice prune-eco prune-finish prune-gds prune-views prune-top-gds prune-check prune-check-test
+.PHONY: prune-frozen-except prune-frozen-except-check prune-frozen-except-test
 
-prune-slice: prune-gds prune-views prune-check
+prune-slice: prune-gds prune-views prune-check prune-frozen-except-check
 prune-eco: $(PRUNE_SLICE_DIR)/route.odb
 prune-finish: $(PRUNE_SLICE_DIR)/final.odb
 prune-gds: $(PRUNE_SLICE_DIR)/final.gds
@@ -120,7 +121,7 @@ $(PRUNE_SLICE_DIR)/final.gds: $(PRUNE_SLICE_DIR)/gds.digest
 	@grep -E '^\[(ERROR|WARNING)\]' $(PRUNE_SLICE_DIR)/logs/gds.log || true
 
 $(PRUNE_VIEWS_DIR)/views.digest: $(PRUNE_SLICE_DIR)/final.odb FORCE
-	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER) constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc,$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
+	$(call digest,$(PRUNE_SLICE_DIR)/final.digest flow/slice/abstract.tcl $(LAYOUT_COMMON) $(SLICE_FLOW_SDC) $(SDC_HELPER),$(LAYOUT_VERSION) $(SLICE_MACROS) $(VIEW_CORNERS))
 
 $(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
 	@rm -f $(PRUNE_VIEWS_DIR)/mre_slice*
@@ -131,8 +132,6 @@ $(PRUNE_VIEWS_DIR)/mre_slice.lef: $(PRUNE_VIEWS_DIR)/views.digest
 	  $(LAYOUT) -log $(PRUNE_SLICE_DIR)/logs/views_$(corner).log flow/slice/abstract.tcl &&) true
 	cp $(PRUNE_SLICE_DIR)/final.v $(PRUNE_VIEWS_DIR)/mre_slice.v
 	cp $(PRUNE_SLICE_DIR)/final.spef $(PRUNE_VIEWS_DIR)/mre_slice.spef
-	cp constraints/mre_slice_func.sdc $(PRUNE_VIEWS_DIR)/mre_slice_func.sdc
-	cp constraints/mre_slice_shift.sdc $(PRUNE_VIEWS_DIR)/mre_slice_shift.sdc
 	@test -s $@
 
 # The top is not changed, so its routed DEF is merged again with the revision's
@@ -161,3 +160,14 @@ prune-check: $(PRUNE_SLICE_DIR)/final.odb
 # with a power grid line missing, must each fail.
 prune-check-test: $(PRUNE_SLICE_DIR)/final.odb
 	sh eco/check_prune_test.sh $(SLICE_DIR)/final.def $(PRUNE_SLICE_DIR)/final.def $(PRUNE_DIR)/check_test
+
+# The cells that the ECO removed, copied into the revision's frozen placement
+# exceptions. The check fails when the configuration lists other cells.
+prune-frozen-except: $(PRUNE_SLICE_DIR)/route.odb
+	python3 scripts/frozen_except.py
+
+prune-frozen-except-check: $(PRUNE_SLICE_DIR)/route.odb
+	python3 scripts/frozen_except.py --check
+
+prune-frozen-except-test: $(PRUNE_SLICE_DIR)/route.odb
+	sh tests/frozen_except/run.sh

@@ -147,12 +147,34 @@ SDC_DIR=$work/sdc FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat \
 expect flat_fast $work/flat_fast fail slack_func_SS crossing_func_SS '!design_func_SS'
 
 # Flat timing of the placed levels, which have no clock tree yet
-SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree \
+SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree.sessions \
   SLICE_NETLIST=$placed/mre_slice.v TOP_NETLIST=$placed/mre_top.v \
   SLICE_SPEF_SS=$placed/mre_slice.spef TOP_SPEF_SS=$placed/mre_top.spef \
   run $work/flat_no_tree tclsh scripts/targets/flat_timing.tcl
 expect flat_no_tree $work/flat_no_tree fail constraints_func_SS '!design_func_SS'
 grep -q '^FAIL constraints_func_SS .*no clock tree' $work/flat_no_tree || result fail flat_no_tree_text "the failure does not say 'no clock tree'"
+
+# The top's own views on the routed databases that they were written from: the
+# top's Liberty passes, and a copy whose copy_ outputs are 20 ps early fails on
+# that group alone
+views_netlists="SLICE_NETLIST=build/mre_slice/final.v TOP_NETLIST=build/mre_top/final.v"
+views_spefs="SLICE_SPEF_SS=build/mre_slice/final.spef SLICE_SPEF_FF=build/mre_slice/final.spef"
+views_spefs="$views_spefs TOP_SPEF_SS=build/mre_top/final.spef TOP_SPEF_FF=build/mre_top/final.spef"
+top_lib=build/mre_top/views/mre_top
+mkdir -p $work/views
+for corner in SS FF; do
+  python3 tests/targets/shift_liberty.py ${top_lib}_$corner.lib $work/views/mre_top_$corner.lib copy_ -20 \
+    > $work/views/shift_$corner.log 2>&1 || echo "the view was not shifted, see $work/views/shift_$corner.log"
+done
+top_views() {
+  run $work/$1 env $views_netlists $views_spefs TOP_VIEW_LIB=$2 TOP_VIEWS_SESSIONS="func SS func FF" \
+    TOP_VIEWS_OUT=$work/$1.sessions tclsh scripts/targets/top_views.tcl
+}
+top_views views_good $top_lib
+expect views_good $work/views_good pass '!setup_copy_out_func_SS' '!hold_copy_out_func_FF' '!setup_desc_in_func_SS'
+top_views views_copy_early $work/views/mre_top
+expect views_copy_early $work/views_copy_early fail setup_copy_out_func_SS hold_copy_out_func_FF \
+  '!setup_desc_in_func_SS' '!setup_up_out_func_SS' '!hold_reset_in_func_FF'
 
 # Clock tree: the placed slice has none, and the copy with a tree is measured
 clock_tree() {
