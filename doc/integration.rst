@@ -234,6 +234,86 @@ Chains     Partition    Length                           Polarity
 32 to 35   top          given after scan stitching       given after scan stitching
 ========== ============ ================================ ================================
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic fix can be made in the
+metal layers alone. They are placed at the end of detailed placement, before
+the clock tree, in groups beside the registers where fixes are most likely.
+Each spare has a tie cell of its own on its left, which holds all of its
+inputs, and its output is left unconnected. The spares, their ties and the
+tie nets are marked dont_touch, so timing repair leaves them as they are,
+and the router routes the tie nets like any other net. A spare flop has its
+clock pin tied low with its other inputs, so it is on no clock tree and no
+scan chain. The kit has no 2:1 mux cell, and an ``AO22x1`` with a spare
+inverter on the select serves as one.
+
+========= ======================== =========== ================ ==============
+Kind      Cell                     Inputs      Slice, per group Top, per group
+========= ======================== =========== ================ ==============
+``nand2`` ``NAND2x1_ASAP7_75t_R``  tied low    8                4
+``nor2``  ``NOR2x1_ASAP7_75t_R``   tied high   8                4
+``inv``   ``INVx1_ASAP7_75t_R``    tied high   6                4
+``ao22``  ``AO22x1_ASAP7_75t_R``   tied high   6                3
+``flop``  ``SDFHx1_ASAP7_75t_L``   tied low    4                3
+========= ======================== =========== ================ ==============
+
+The flop is the design's own scan flop, LVT as synthesis maps every flop,
+and the tie levels are those at which the kit's TT Liberty gives each gate
+its least leakage. Each spare is named ``spare_KIND_N``, its tie
+``spare_tie_KIND_N`` and the tie's net ``spare_KIND_N_in``. The numbers run
+over the level, group by group in the order below, so the slice's read group
+holds ``spare_nand2_0`` to ``spare_nand2_7`` and ``spare_flop_0`` to
+``spare_flop_3``, and its pick group ``spare_nand2_8`` to ``spare_nand2_15``.
+
+======= ========= ============================== ============= ===========
+Level   Group     Beside the registers of        Centre (um)   Spares
+======= ========= ============================== ============= ===========
+slice   read      ``u_lookup.read_entry*``       70.1, 115.7   32
+slice   pick      ``u_entries.age*``             39.7, 108.2   32
+top     bank0     ``g_bank[0].u_bank``           202.6, 97.4   18
+top     bank1     ``g_bank[1].u_bank``           216.2, 73.0   18
+top     bank2     ``g_bank[2].u_bank``           285.8, 78.0   18
+top     bank3     ``g_bank[3].u_bank``           288.9, 99.7   18
+top     decoder   ``u_decoder``                  243.9, 132.3  18
+======= ========= ============================== ============= ===========
+
+The pick group stands beside the age matrix, because the copy pick's own
+gates keep no names after synthesis and the age matrix feeds only the pick.
+The centre is the mean place of the group's registers, and the detailed
+placement stage writes it to ``reports/spare_cells.txt`` of each level. In
+the layouts built at commit ``0aff8fb``, the slice holds 64 spares and 64 tie
+cells, 0.47% of its 27,403 standard cells, and the top 90 spares and 90 tie
+cells, 0.49% of its own 36,548. Every spare and tie lies within 7.0 um of its
+group's centre in the slice and within 4.4 um at the top.
+
+``get_cells spare_*`` finds every spare and tie, ``get_cells spare_*
+-filter "ref_name !~ TIE*"`` the spares alone, and ``get_cells
+spare_flop_*`` the spare flops.
+
+The project's checks count the spares as follows:
+
+- The layout stages allow a register to stand unclocked only if it is a
+  spare flop whose clock comes from its tie and whose output is unconnected.
+- The floorplan and scan check leaves spare flops out of its scan rules while
+  their output is unconnected. A spare flop that a fix uses counts as any
+  flop, so the fix must also clock it from the tree and put it on a chain.
+- The cell checks count spares and ties as standard cells in the SLVT share,
+  and leave spare flops with the clock tied low out of the gated share.
+- The placed slice's equivalence proof against the RTL passes with the
+  spares in its netlist.
+
+We ran the sign-off command's timing, logic and layout groups on the slice
+built at ``0aff8fb``, one group at a time, and all three passed with nothing
+said about the spares. A clock pin held low is constant, so the timer finds no
+register without a clock and no unconstrained endpoint. The structure check
+lists no constant output, unread input or undriven net, the equivalence
+checks compare the same 5,351 registers as the synthesised netlist, and
+routing finds no open among the 28,045 signal nets. Setup is +48.1 ps at SS
+and hold +9.2 ps at FF, against +50.1 and +9.0 ps in run 015, and the 128
+spare and tie cells draw 24 nW of the slice's 18.79 mW. No sign-off run has
+judged the top's spares yet.
+
 Hand-off views
 --------------
 
