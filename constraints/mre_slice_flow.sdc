@@ -44,25 +44,29 @@ if {[info commands register_reference] ne ""} {
 set output_hold_offset 15
 
 # crossbar: descriptors, credits and copies
+# The chip's zero minimum delay counts from the top's mean clock arrival, and a
+# slice's registers were clocked up to 12.5 ps after it at FF on run 016's
+# top, so the slice's inputs from the die edge take a minimum of -15 ps.
+set crossbar_minimum -15
 # The top's share at SS as measured on the routed top, with a margin.
 set_input_delay {*}$outside -max 600 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$outside -max 725 [get_ports desc_ready]
+set_input_delay {*}$outside -min $crossbar_minimum [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -max 825 [get_ports desc_ready]
 set_output_delay {*}$outside -min $output_hold_offset [get_ports desc_ready]
-set_input_delay {*}$outside -max 780 [get_ports {credit_return[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {credit_return[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {copy_valid copy_data[*]}]
+set_input_delay {*}$outside -max 800 [get_ports {credit_return[*]}]
+set_input_delay {*}$outside -min $crossbar_minimum [get_ports {credit_return[*]}]
+set_output_delay {*}$outside -max 800 [get_ports {copy_valid copy_data[*]}]
 set_output_delay {*}$outside -min $output_hold_offset [get_ports {copy_valid copy_data[*]}]
 
 # channels to and from the top: 60% of the period outside the slice, 62% for
 # the outputs, which the outer slices send across the inner ones. The top
 # drives the side inputs from registers, whose data reached the slice pins at FF
-# no sooner than 46 ps after the mean clock arrival on run 013's top without its
-# hold cells, so the slice counts on 25 ps of that.
+# no sooner than 30 ps after a slice's mean clock arrival on run 016's top, so
+# the slice counts on 20 ps of that.
 set side_inputs [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]
 set side_outputs [get_ports {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
 set_input_delay {*}$outside -max 750 $side_inputs
-set_input_delay {*}$outside -min 25 $side_inputs
+set_input_delay {*}$outside -min 20 $side_inputs
 set_output_delay {*}$outside -max 775 $side_outputs
 set_output_delay {*}$outside -min $output_hold_offset $side_outputs
 
@@ -72,7 +76,8 @@ set_input_delay {*}$outside -max 200 [get_ports rst_n]
 # scan enable and scan chains
 # Scan enable gets no case analysis here, unlike in the sign-off modes, so that
 # shift paths into the SI pins get hold repair and scan_en gets a buffer tree.
-set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 675 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 625 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min $crossbar_minimum [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_hold_offset [get_ports {scan_out[*]}]

@@ -38,5 +38,7 @@ set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The top's registers drive the side inputs in this mode as in the functional
-# one, on the same tree.
-set_input_delay {*}$outside -min 25 [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]
+# one, on the same tree, and the die edge the slice's other inputs, which may
+# reach a slice 15 ps before its own mean clock arrival.
+set_input_delay {*}$outside -min -15 [get_ports {desc_valid desc_data[*] credit_return[*] scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]

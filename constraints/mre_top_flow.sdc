@@ -39,10 +39,12 @@ if {[info commands register_reference] ne ""} {
 
 # The router's timer counts the reference register's late clock arrival into an
 # output's hold check, and sign-off's timer its early one, which came 34 ps
-# sooner at FF on run 013's top. The minimum output delays here stand 30 ps
-# above sign-off's zero, so that the flow stays at least as strict as sign-off
-# at every corner, the gap growing with the latency.
-set output_hold_offset 30
+# sooner at FF on run 013's top. The router's timer also takes back the clock
+# pessimism that the launching register shares with the reference, up to 22 ps
+# at a scan output (run 016). The minimum output delays here therefore stand
+# only 10 ps above sign-off's zero, which keeps the flow at least as strict as
+# sign-off at every port.
+set output_hold_offset 10
 
 # crossbar: descriptors, credits and copies
 set_input_delay {*}$outside -max 500 [get_ports {desc_valid[*] desc_data[*]}]
