@@ -48,7 +48,8 @@ set output_hold_offset 15
 # slice's registers were clocked up to 12.5 ps after it at FF on run 016's
 # top, so the slice's inputs from the die edge take a minimum of -15 ps.
 set crossbar_minimum -15
-# The top's share at SS as measured on the routed top, with a margin.
+# The top's share at SS as the flat-timing script measured it on run 016's
+# routed top, with 25 to 45 ps of margin.
 set_input_delay {*}$outside -max 600 [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$outside -min $crossbar_minimum [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -max 825 [get_ports desc_ready]

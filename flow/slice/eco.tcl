@@ -51,55 +51,63 @@ set margin 5.0
 
 # Short endpoints with setup to spare, at every corner. An endpoint takes the
 # largest miss of its ten worst paths.
-set before [worst_slack -min -scene ff]
-set misses [dict create]
-foreach corner {ff tt ss} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 10 \
-      -slack_max $margin] {
-    set miss [expr {$margin - [get_property $path slack]}]
-    set pin [get_full_name [get_property $path endpoint]]
-    if {![dict exists $misses $pin] || $miss > [dict get $misses $pin]} {
-      dict set misses $pin $miss
+proc short_endpoints {margin} {
+  set misses [dict create]
+  foreach corner {ff tt ss} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 10 \
+        -slack_max $margin] {
+      set miss [expr {$margin - [get_property $path slack]}]
+      set pin [get_full_name [get_property $path endpoint]]
+      if {![dict exists $misses $pin] || $miss > [dict get $misses $pin]} {
+        dict set misses $pin $miss
+      }
     }
   }
-}
-set short {}
-set kept {}
-dict for {pin miss} $misses {
-  if {[get_pins -quiet $pin] eq ""} {
-    lappend kept $pin
-    continue
+  set short {}
+  set kept {}
+  dict for {pin miss} $misses {
+    if {[get_pins -quiet $pin] eq ""} {
+      lappend kept $pin
+      continue
+    }
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin]] 0] slack]
+    if {$setup < 60.0} {
+      lappend kept $pin
+      continue
+    }
+    lappend short [list $pin $miss]
   }
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin]] 0] slack]
-  if {$setup < 60.0} {
-    lappend kept $pin
-    continue
-  }
-  lappend short [list $pin $miss]
+  list $short $kept
 }
 
-# Hold cell sized to the miss
+# A hold cell sized to the miss in front of each short endpoint, then placement
+# and routing of the new cells. Legalizing them moves neighbours, so a second
+# pass mends the ends that this leaves short.
+set before [worst_slack -min -scene ff]
 set cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set count 0
-foreach endpoint $short {
-  lassign $endpoint pin miss
-  set cell [lindex $cells [expr {min(3, int($miss / 10.0))}]]
-  incr count
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell ${cell}_ASAP7_75t_R \
-    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-}
-puts [format "hold ECO: %d endpoints under %.0f ps at any corner, worst %.1f ps at FF before, %d left: %s" \
-  $count $margin $before [llength $kept] $kept]
-
-# Place and route the new cells
-if {$count} {
+foreach pass {1 2} {
+  lassign [short_endpoints $margin] short kept
+  puts [format "hold ECO pass %d: %d endpoints under %.0f ps at any corner, %d left: %s" \
+    $pass [llength $short] $margin [llength $kept] $kept]
+  if {![llength $short]} {
+    break
+  }
+  foreach endpoint $short {
+    lassign $endpoint pin miss
+    set cell [lindex $cells [expr {min(3, int($miss / 10.0))}]]
+    incr count
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell ${cell}_ASAP7_75t_R \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -output_drc $reports/eco_drc.rpt -verbose 1
+  extract_wires $reports/eco_after.spef
+  read_checked_sdc $::env(FLOW_SDC)
 }
 
-extract_wires $reports/eco_after.spef
 set lines [list [format "hold ECO: %d delay cells, FF hold WNS %.1f ps before and %.1f ps after, TT %.1f ps and SS %.1f ps after, SS setup WNS %.1f ps" \
   $count $before [worst_slack -min -scene ff] [worst_slack -min -scene tt] [worst_slack -min -scene ss] [worst_slack -max -scene ss]]]
 puts [join $lines \n]

@@ -78,6 +78,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef
 read_spef $final.spef
 
+# The port delays count from the register nearest the mean arrival on these wires.
+read_checked_sdc $::env(FLOW_SDC)
+
 # reports on extracted wires
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $reports/final_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/final_hold_paths.rpt
