@@ -4,12 +4,12 @@ set script [file normalize [info script]]
 source [file join [file dirname $script] report.tcl]
 
 set out_dir [setting FLAT_OUT build/targets/flat]
-set sessions [setting FLAT_SESSIONS {func SS shift SS func FF shift FF}]
+set sessions [setting FLAT_SESSIONS {func SS shift SS func TT shift TT func FF shift FF}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set arrival_limit 30.0
 
-# Under tclsh the script runs itself in sta, once for each mode and corner:
-# setup at SS and hold at FF.
+# Under tclsh the script runs itself in sta, once for each mode and corner,
+# and each session judges setup and hold.
 if {[info commands link_design] eq ""} {
   set runs {}
   foreach {mode corner} $sessions {
@@ -22,8 +22,6 @@ if {[info commands link_design] eq ""} {
 # One session
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
-set delay [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $delay]
 set label ${mode}_$corner
 set note [expr {[info exists env(FLAT_NOTE)] && $env(FLAT_NOTE) ne "" ? " ($env(FLAT_NOTE))" : ""}]
 source [file join [file dirname $script] timing.tcl]
@@ -89,41 +87,46 @@ if {[llength $tree_faults]} {
   exit 1
 }
 
-check slack_$label "no negative $check slack" {
-  set worst [worst_slack -$delay]
-  set total [total_negative_slack -$delay]
-  report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out_dir/paths_$label.rpt
-  list [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps%s" $check $worst $total $note]
-}
-
 set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
-check crossing_$label "no negative $check slack across the slice pins" {
-  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    error "no path crosses the slice pins"
+foreach {delay check} {max setup min hold} {
+  check slack_${check}_$label "no negative $check slack" {
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out_dir/paths_${check}_$label.rpt
+    list [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps%s" $check $worst $total $note]
   }
-  set worst [lindex $paths 0]
-  set slack [sta::time_sta_ui [$worst slack]]
-  set from [get_full_name [[[$worst path] start_path] pin]]
-  set to [get_full_name [[$worst path] pin]]
-  report_checks -through $boundary -path_delay $delay -group_path_count 20 -format full_clock_expanded \
-    > $out_dir/crossing_$label.rpt
-  list [expr {$slack >= 0}] [format "%.1f ps from %s to %s%s" $slack $from $to $note]
+
+  check crossing_${check}_$label "no negative $check slack across the slice pins" {
+    set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "no path crosses the slice pins"
+    }
+    set worst [lindex $paths 0]
+    set slack [sta::time_sta_ui [$worst slack]]
+    set from [get_full_name [[[$worst path] start_path] pin]]
+    set to [get_full_name [[$worst path] pin]]
+    report_checks -through $boundary -path_delay $delay -group_path_count 20 -format full_clock_expanded \
+      > $out_dir/crossing_${check}_$label.rpt
+    list [expr {$slack >= 0}] [format "%.1f ps from %s to %s%s" $slack $from $to $note]
+  }
 }
 
 # The top's share of each slice port group at SS against the slice's budget,
 # measured as the slice's own constraints count it: from the mean clock arrival at that slice's registers
 # to the first cell behind an input pin, or from the last cell before an output
 # pin to the capture less the setup uncertainty.
-set port_groups {
-  descriptor in 675 {desc_valid desc_data[*]}
-  credit in 840 {credit_return[*]}
-  reset in 200 {rst_n}
-  side in 750 {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}
-  ready out 950 {desc_ready}
-  copy out 950 {copy_valid copy_data[*]}
-  side out 775 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}
-}
+set side_inputs {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}
+set crossbar_inputs {desc_valid desc_data[*] credit_return[*] scan_in[*]}
+set port_groups [list \
+  descriptor in 600 {desc_valid desc_data[*]} \
+  credit in 800 {credit_return[*]} \
+  reset in 200 {rst_n} \
+  scan in 625 {scan_in[*]} \
+  side in 750 $side_inputs \
+  ready out 825 {desc_ready} \
+  copy out 800 {copy_valid copy_data[*]} \
+  scan out 700 {scan_out[*]} \
+  side out 775 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
 proc leaf_pins {pin direction inside} {
   set found {}
   set pins [$pin connected_pin_iterator]
@@ -176,6 +179,41 @@ if {$mode eq "func" && $corner eq "SS"} {
         error "no leaf pin behind the slices' $group ${direction}puts"
       }
       list [expr {[lindex $worst 0] <= $budget}] [format "%.0f ps at %s" {*}$worst]
+    }
+  }
+}
+
+# The minimum budgets at FF: the top's data must reach the first cell behind a
+# slice pin no sooner than the budget after the mean clock arrival at that
+# slice's registers.
+proc pin_arrival_min {pin} {
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+set minimum_groups [list \
+  side [setting SIDE_MIN_BUDGET 20] $side_inputs \
+  crossbar [setting CROSSBAR_MIN_BUDGET -15] $crossbar_inputs]
+if {$mode eq "func" && $corner eq "FF"} {
+  set register_times [clock_arrivals [register_clock_pins]]
+  foreach {group minimum ports} $minimum_groups {
+    check budget_${group}_in_min "the top's data at slice $group inputs at least $minimum ps after the mean" {
+      set worst {}
+      foreach slice $::slices {
+        set slice_mean [mean [dict values [dict filter $register_times key $slice/*]]]
+        foreach port $ports {
+          foreach pin [get_pins $slice/$port] {
+            foreach load [leaf_pins $pin input $slice] {
+              set outside [expr {[pin_arrival_min $load] - $slice_mean}]
+              if {![llength $worst] || $outside < [lindex $worst 0]} {
+                set worst [list $outside [get_full_name $pin]]
+              }
+            }
+          }
+        }
+      }
+      if {![llength $worst]} {
+        error "no leaf pin behind the slices' $group inputs"
+      }
+      list [expr {[lindex $worst 0] >= $minimum}] [format "%.0f ps at %s" {*}$worst]
     }
   }
 }

@@ -108,14 +108,14 @@ proc run_sessions {script out_dir sessions} {
       set ::env($key) $value
     }
     set ::env(SESSION) $name
-    lappend running [open "|[list {*}[setting STA sta] -no_splash -exit $script >& $out_dir/$name.log]" w]
+    lappend running [list $name [open "|[list {*}[setting STA sta] -no_splash -exit $script >& $out_dir/$name.log]" w]]
     if {[llength $running] == 2} {
-      set running [lassign $running channel]
-      catch {close $channel}
+      set running [lassign $running first]
+      close_session {*}$first $out_dir
     }
   }
-  foreach channel $running {
-    catch {close $channel}
+  foreach session $running {
+    close_session {*}$session $out_dir
   }
 
   foreach {name settings} $sessions {
@@ -133,6 +133,25 @@ proc run_sessions {script out_dir sessions} {
       puts $line
       incr ::[expr {[string match "PASS *" $line] ? "passed" : "failed"}]
     }
+    # A session that stopped on an error may have written some of its items
+    # and lost the rest, so it fails as a whole.
+    if {[dict exists $::crashed $name]} {
+      report 0 session_$name "the session stopped on an error: [dict get $::crashed $name]" "a finished session"
+    }
+  }
+}
+
+# Waits for a session and notes one that stopped on a Tcl error.
+set crashed [dict create]
+proc close_session {name channel out_dir} {
+  if {![catch {close $channel}]} {
+    return
+  }
+  set log [open $out_dir/$name.log]
+  set text [read $log]
+  close $log
+  if {[regexp -line {^Error: .*$} $text line]} {
+    dict set ::crashed $name $line
   }
 }
 

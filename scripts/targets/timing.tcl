@@ -109,12 +109,30 @@ proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [get_cells -of_objects $pin]
-    if {[get_property $instance is_memory] || [is_clock_gate $instance]} {
+    if {[get_property $instance is_memory] || [is_clock_gate $instance] || [is_tied_spare $instance $pin]} {
       continue
     }
     lappend pins $pin
   }
   return $pins
+}
+
+# A spare flop waits for a metal fix with its clock pin tied low, so no clock
+# reaches it.
+proc is_tied_spare {instance pin} {
+  if {![string match spare_* [get_name $instance]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Rising clock arrival at each pin, midway between early and late, in ps

@@ -144,7 +144,14 @@ SDC_DIR=$work/sdc FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat \
   SLICE_NETLIST=${SLICE_NETLIST:-$placed/mre_slice.v} TOP_NETLIST=${TOP_NETLIST:-$placed/mre_top.v} \
   SLICE_SPEF_SS=${SLICE_SPEF_SS:-$placed/mre_slice.spef} TOP_SPEF_SS=${TOP_SPEF_SS:-$placed/mre_top.spef} \
   run $work/flat_fast tclsh scripts/targets/flat_timing.tcl
-expect flat_fast $work/flat_fast fail slack_func_SS crossing_func_SS '!design_func_SS'
+expect flat_fast $work/flat_fast fail slack_setup_func_SS crossing_setup_func_SS '!design_func_SS'
+
+# Flat timing: the routed levels against minimum input budgets of 500 ps
+SDC_DIR=constraints FLAT_SESSIONS="func FF" SIDE_MIN_BUDGET=500 CROSSBAR_MIN_BUDGET=500 FLAT_OUT=$work/flat_side_min.sessions \
+  SLICE_NETLIST=build/mre_slice/final.v TOP_NETLIST=build/mre_top/final.v \
+  SLICE_SPEF_FF=build/mre_slice/final.spef TOP_SPEF_FF=build/mre_top/final.spef \
+  run $work/flat_side_min tclsh scripts/targets/flat_timing.tcl
+expect flat_side_min $work/flat_side_min fail budget_side_in_min budget_crossbar_in_min '!design_func_FF' '!constraints_func_FF'
 
 # Flat timing of the placed levels, which have no clock tree yet
 SDC_DIR=constraints FLAT_SESSIONS="func SS" FLAT_OUT=$work/flat_no_tree.sessions \
