@@ -356,3 +356,80 @@ the base, and that the kept wires survive synthesis. It found the cases below.
        carries no port and the ECO may change only the slice, so a release
        is never pruned. The system's side must accept this.
      - ``+test=prune_barrier`` (a release at the parent port)
+
+Hold repair and port budgets
+----------------------------
+
+Release 1.1 changed no clock structure and no port register, but it moved
+every slice port budget, gave the slice's side inputs a minimum delay, and
+changed how the layout flow's constraints count port delays and output hold.
+A reviewer with no part in that work read the requirements and the changes,
+looking for faults at the ports across corners and modes. It timed run 016's
+layouts with sign-off's engine, the committed constraints and sign-off's
+parasitics, and with the project's flat-timing script. It found the register
+that the flow now takes as the port reference within 0.4 ps of sign-off's,
+the flow within 3.8 ps of sign-off on input setup and stricter on output
+setup, the hold ECO's margins covering the gaps it measured again (3.9 ps in
+the slice, 7.3 ps on port paths and 5.1 ps on others at the top), and the
+shift mode's constraints in step with the functional ones. It found the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R29
+     - serious
+     - The copy and ready output budgets of 700 and 725 ps were below what
+       the top takes at SS: 764 ps on ``copy_valid`` and 783 ps on
+       ``desc_ready``, which pass an AND gate with the top's port reset and a
+       buffer. A slice that used its whole budget would pass its own sign-off
+       and leave the top 52 ps short. ``credit_return``, ``scan_in`` and
+       ``scan_out`` had 4 to 13 ps of margin.
+     - The budgets are set from the flat-timing script's shares with 25 to
+       45 ps of margin: ready 825 ps, copy 800, credit 800, scan 625 in and
+       700 out.
+     - the flat-timing script's budget items (run 017)
+   * - R30
+     - serious
+     - The flat-timing script still judged the old budgets, and on the
+       layout with spare cells it stopped in the clock-mean step on the
+       spare flops' tied clocks. The lost items were not counted, and a
+       session list that met the error passed.
+     - The script judges the new budgets and the scan groups, leaves spare
+       flops with a tied clock out of the register means, and a session that
+       stops on an error fails as a whole.
+     - the flat-timing items of run 017, and ``flat_fast`` and
+       ``flat_side_min`` in ``tests/targets/run.sh``
+   * - R31
+     - minor
+     - No check held the top to the slices' minimum input budgets. At FF the
+       side inputs kept 5 ps over the 25 ps budget, and the die-edge inputs
+       reached slice 3 up to 11.2 ps before its own mean clock arrival,
+       against a budget of 0, because slice 3's registers were clocked
+       12.5 ps after the top's mean.
+     - The side inputs' minimum is 20 ps and the die-edge inputs' -15 ps.
+       The flat-timing script checks both at FF.
+     - ``budget_side_in_min`` and ``budget_crossbar_in_min`` (run 017),
+       ``flat_side_min`` in ``tests/targets/run.sh``
+   * - R32
+     - minor
+     - The top's 30 ps output hold offset made the flow up to 21.6 ps laxer
+       than sign-off at ``scan_out`` and 11.7 ps at ``up_data``, because the
+       router's timer also takes back clock pessimism shared with the
+       reference pin. Sign-off's worst output hold at the top was +44.3 ps,
+       so nothing failed.
+     - The offset is 10 ps, under the smallest gap seen (11.9 ps).
+     - sign-off's output hold at the top (run 017)
+   * - R33
+     - minor
+     - The specification's budget table still gave run 013's budgets and
+       shares, which exceed the new budgets, and no document gave the shares
+       behind them.
+     - The table gives the new budgets with run 017's shares.
+     - the specification's "Ports and partition budgets"

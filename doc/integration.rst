@@ -99,9 +99,8 @@ the rates at which headers pass.
 Port budgets
 ------------
 
-The budgets give the part of the cycle that is spent outside the block. The
-minimum delay is 0 on every port. Each input is driven by a
-``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
+The budgets give the part of the cycle that is spent outside the block. Each
+input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
 
 ============================================== ========================= ==========
 Ports                                          Functional (1.25 ns)      Shift (10 ns)
@@ -124,6 +123,35 @@ revisions have the same budgets, because the ECO changes no port and no path
 to one. The slices' own budgets inside the block, and how they follow from
 the top's measured share, are in the *Haddock-MRE specification*, section
 "Ports and partition budgets".
+
+The minimum delays follow in the same way from the crossbar's side, at FF. The
+block meets hold with a minimum delay of 0 on every port, counted from the
+mean clock arrival at its registers (the reference pin of the hand-off SDC),
+so that is what the chip must guarantee: an input must not change before
+that arrival, and an output's receiver may ask for no hold time beyond it.
+The chip meets this when the crossbar's launching registers are clocked no
+sooner than the block's registers, less their clock to output at FF. The
+block's own hold slack at each port group, which sign-off's timing of the
+layouts at commit ``e4ec0d2`` gave (run 016), shows what is left in hand:
+
+====================================== ============ ============ ============
+Ports (mode ``func``)                  Hold at FF   Hold at TT   Hold at SS
+====================================== ============ ============ ============
+``desc_valid``, ``desc_data``          +12.4 ps     +26.8 ps     +47.5 ps
+``credit_return``                      +9.2 ps      +24.1 ps     +42.8 ps
+``credit_up``                          +21.5 ps     +40.4 ps     +65.4 ps
+``rst_n``                              +20.8 ps     +37.2 ps     +60.8 ps
+``scan_in``                            +8.9 ps      +20.6 ps     +34.0 ps
+``desc_ready``                         +84.9 ps     +115.3 ps    +171.8 ps
+``copy_valid``, ``copy_data``          +53.4 ps     +73.4 ps     +113.5 ps
+``up_valid``, ``up_data``              +44.3 ps     +63.1 ps     +99.4 ps
+``scan_out``                           +64.2 ps     +87.5 ps     +132.6 ps
+====================================== ============ ============ ============
+
+An input that changes up to its figure before the reference still meets hold,
+and an output holds its data that long after the reference plus the 8 ps
+hold uncertainty. The shift mode has the same figures, and ``scan_en`` has
++14.6 ps at FF there.
 
 Placement
 ---------

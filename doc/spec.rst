@@ -428,10 +428,11 @@ met where it arises:
   themselves by the same rule (``register_reference`` in the kit script).
 - The router's timer counts that reference pin's late arrival into the hold
   check of an output, and sign-off's timer its early arrival. At FF the two
-  were 34 ps apart at the top. The flow's constraints therefore give the
-  outputs a minimum delay 30 ps above sign-off's zero at the top and 15 ps in
-  the slice, which keeps the flow at least as strict as sign-off at every
-  corner. On run 013's top the copy outputs had 82 to 108 ps of hold slack in
+  were 34 ps apart at the top. It also takes back the clock pessimism that
+  the launching register shares with the reference pin, up to 22 ps at a scan
+  output. The flow's constraints therefore give the outputs a minimum delay
+  10 ps above sign-off's zero at the top and 15 ps in the slice, which keeps
+  the flow at least as strict as sign-off at every port and corner. On run 013's top the copy outputs had 82 to 108 ps of hold slack in
   sign-off, and no copy bit is launched ahead of the mean clock arrival. Their
   hold cells (1,150 on the copy ports alone) answered a gap between the two
   timers, not a need of the design.
@@ -448,10 +449,13 @@ slack at the top, where it once slowed a buffer that ``credit_up`` shares with
 the clock gate of the up-tree output.
 
 The side inputs of the slice come from registers of the top, whose data
-reached the slice pins no sooner than 46 ps after the mean clock arrival at
-FF on run 013's top without its hold cells. The slice counts on 25 ps of that
-(the minimum input delay of those ports), and the flat-timing script holds the
-top to it.
+reached the slice pins no sooner than 30 ps after that slice's mean clock
+arrival at FF on run 016's top. The slice counts on 20 ps of that (the minimum
+input delay of those ports). Its inputs from the die edge (descriptors,
+credits and scan inputs) take a minimum of -15 ps instead of 0, because the
+chip's zero counts from the top's mean clock arrival and a slice's registers
+were clocked up to 12.5 ps after it at FF. The flat-timing script holds the
+top to both minimums.
 
 Reset
 ~~~~~
@@ -520,14 +524,17 @@ Ports and partition budgets
 The budgets below give the part of the 1,250 ps cycle that is spent outside a
 level in mode ``func``. At the top they are the figures of the chip. The
 slice's budgets began as the top's plus 50 ps for the route from the die edge
-to the slice pins, and 60% of the period on the side channels. The routed top
-took more than that: the chip's ports have no delay outside at hold, so the
-top's repair puts hold cells in front of each slice input and in front of the
-die's ready and copy ports, and what such a cell gives at FF costs two to three
-times as much at SS. A copy bit, launched at FF some 45 ps before the mean
-clock arrival that the port delays count from, needs about 100 ps of hold
-cells there, which take up to 270 ps at SS. The slice's budgets are therefore
-set from the top's measured share at SS with a margin. The time left inside
+to the slice pins, and 60% of the period on the side channels. In release 1.0
+the top's hold cells in front of the slice inputs and of the die's ready and
+copy ports took up to 270 ps at SS, and the slice's budgets grew to cover
+them, to 950 ps on the ready and copy outputs. Those cells answered a gap
+between two timers, not a need of the design (see `Hold repair`_), and with
+them gone the budgets are set again from the top's measured share at SS with
+a margin of 25 to 35 ps. On run 016's routed top the latest descriptor bit
+reached a slice pin 566 ps after the mean clock arrival, a credit bit 751 ps
+and a scan input 575 ps, and a copy bit took 46 ps from the slice pin to the
+die port. The side inputs also have a minimum delay of 25 ps, since the top
+drives them from registers. The time left inside
 is the period less the outside part and the 30 ps setup uncertainty.
 
 The last column is the top's largest share in each group at SS, measured on
