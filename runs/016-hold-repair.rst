@@ -171,6 +171,37 @@ The pruning ECO on the new base added 91 cells, none of them flops, removed
 4 and moved none, and the read register kept 320.2 ps at SS in the flow's
 timer after it.
 
+Budgets after review
+--------------------
+
+The slice's budgets were first set from a quick measure of the top's paths
+from the slice pins to the die ports (copy 700 ps, ready 725 ps, credit 780
+ps, scan 600 ps in and 675 ps out). A review of the port changes timed the
+same layout with the flat-timing script's method and found the top's share
+higher, because ``copy_valid`` and ``desc_ready`` pass an AND gate with the
+top's port reset and a buffer, and because slice 3 is clocked 12.5 ps after
+the top's mean at FF:
+
+=================== ============= ================ ===========
+Group               First budget  Top's share, SS  New budget
+=================== ============= ================ ===========
+``desc_ready``      725 ps        783 ps           825 ps
+``copy_``           700 ps        764 ps           800 ps
+``credit_return``   780 ps        767 ps           800 ps
+``scan_in``         600 ps        595 ps           625 ps
+``scan_out``        675 ps        671 ps           700 ps
+=================== ============= ================ ===========
+
+The same review found the die-edge inputs reaching slice 3 up to 11.2 ps
+before its own mean clock arrival at FF, against the slice's minimum of 0, and
+the side inputs 5 ps over their 25 ps, so the die-edge inputs now take -15 ps
+and the side inputs 20 ps. It also found that the flat-timing script still
+held the old budgets and stopped on the spare flops' tied clocks without
+failing, and that the top's 30 ps output hold offset left the flow up to
+21.6 ps laxer than sign-off at ``scan_out``, so the offset is now 10 ps. The
+design review gives these as R29 to R33. The layouts of the table above come
+before these changes, and run 017 signs off the layouts after them.
+
 Not checked here
 ----------------
 
