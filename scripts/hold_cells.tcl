@@ -32,11 +32,14 @@ if {$level eq "top"} {
 }
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_checked_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+
+# The port delays count from the register nearest the mean arrival on these
+# wires.
+read_checked_sdc $::env(FLOW_SDC)
 set block [block]
 
 # Cell kinds. Hold cells are the repair's hold buffers, the hold ECO's cells
@@ -216,6 +219,7 @@ if {[llength $names]} {
   remove_buffers {*}$names
 }
 estimate_parasitics -placement
+read_checked_sdc $::env(FLOW_SDC)
 lassign [class_slacks ff] without_ff short_ff
 lassign [class_slacks tt] without_tt short_tt
 
