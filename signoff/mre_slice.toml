@@ -89,7 +89,7 @@ modes = ["shift"]
 input_ns = [-0.015, 5.0]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.015, 5.0]
 
