@@ -51,14 +51,11 @@ set_output_delay {*}$outside -max 800 [get_ports {copy_valid copy_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {copy_valid copy_data[*]}]
 
 # channels to and from the top: 60% of the period outside the slice, 62% for
-# the outputs, which the outer slices send across the inner ones. The top
-# drives the side inputs from registers, whose data reached the slice pins at FF
-# no sooner than 30 ps after a slice's mean clock arrival on run 016's top, so
-# the slice counts on 20 ps of that.
+# the outputs, which the outer slices send across the inner ones
 set side_inputs [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]
 set side_outputs [get_ports {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
 set_input_delay {*}$outside -max 750 $side_inputs
-set_input_delay {*}$outside -min 20 $side_inputs
+set_input_delay {*}$outside -min 0 $side_inputs
 set_output_delay {*}$outside -max 775 $side_outputs
 set_output_delay {*}$outside -min 0 $side_outputs
 
@@ -69,5 +66,5 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # scan chains
 set_input_delay {*}$outside -max 625 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $crossbar_minimum [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 725 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

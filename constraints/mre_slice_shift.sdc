@@ -37,8 +37,7 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The top's registers drive the side inputs in this mode as in the functional
-# one, on the same tree, and the die edge the slice's other inputs, which may
-# reach a slice 15 ps before its own mean clock arrival.
+# The die edge drives the slice's descriptor, credit and scan inputs in this
+# mode as in the functional one, and they may reach a slice 15 ps before its
+# own mean clock arrival.
 set_input_delay {*}$outside -min -15 [get_ports {desc_valid desc_data[*] credit_return[*] scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {tok_credit cfg_credit tbl_valid tbl_write tbl_addr[*] tbl_wdata[*] rel_valid rel_data[*]}]

@@ -21,9 +21,8 @@ model = ["sim/fakeram_256x64.sv"]
 
 # Slice port budgets, as the constraints give them: the top's measured share at
 # SS with a margin, and the reset from the top's register under the pin. The
-# side inputs come from the top's registers, which keep them 20 ps after a
-# slice's mean clock arrival at least, and the inputs from the die edge may come
-# 15 ps before it, since the slices' means spread about the top's.
+# inputs from the die edge may come 15 ps before a slice's mean clock arrival,
+# since the slices' means spread about the top's.
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
@@ -43,32 +42,32 @@ output_ns = [0.0, 0.8]
 [[timing.port]]
 name = "tok_*"
 modes = ["func"]
-input_ns = [0.02, 0.75]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.02, 0.75]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "tbl_*"
 modes = ["func"]
-input_ns = [0.02, 0.75]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "rel_*"
 modes = ["func"]
-input_ns = [0.02, 0.75]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [-0.015, 0.625]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = "*"
@@ -92,26 +91,6 @@ input_ns = [-0.015, 5.0]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.015, 5.0]
-
-[[timing.port]]
-name = "tok_credit"
-modes = ["shift"]
-input_ns = [0.02, 5.0]
-
-[[timing.port]]
-name = "cfg_credit"
-modes = ["shift"]
-input_ns = [0.02, 5.0]
-
-[[timing.port]]
-name = "tbl_*"
-modes = ["shift"]
-input_ns = [0.02, 5.0]
-
-[[timing.port]]
-name = "rel_*"
-modes = ["shift"]
-input_ns = [0.02, 5.0]
 
 [[timing.port]]
 name = "*"

@@ -125,7 +125,7 @@ set port_groups [list \
   side in 750 $side_inputs \
   ready out 825 {desc_ready} \
   copy out 800 {copy_valid copy_data[*]} \
-  scan out 700 {scan_out[*]} \
+  scan out 725 {scan_out[*]} \
   side out 775 {tok_valid tok_data[*] cfg_valid cfg_data[*] tbl_credit tbl_rvalid tbl_rdata[*] rel_credit}]
 proc leaf_pins {pin direction inside} {
   set found {}
@@ -190,7 +190,7 @@ proc pin_arrival_min {pin} {
   expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
 }
 set minimum_groups [list \
-  side [setting SIDE_MIN_BUDGET 20] $side_inputs \
+  side [setting SIDE_MIN_BUDGET 0] $side_inputs \
   crossbar [setting CROSSBAR_MIN_BUDGET -15] $crossbar_inputs]
 if {$mode eq "func" && $corner eq "FF"} {
   set register_times [clock_arrivals [register_clock_pins]]
