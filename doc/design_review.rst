@@ -391,9 +391,9 @@ below.
        buffer. A slice that used its whole budget would pass its own sign-off
        and leave the top 52 ps short. ``credit_return``, ``scan_in`` and
        ``scan_out`` had 4 to 13 ps of margin.
-     - The budgets are set from the flat-timing script's shares with 25 to
+     - The budgets are set from the flat-timing script's shares with 20 to
        45 ps of margin: ready 825 ps, copy 800, credit 800, scan 625 in and
-       700 out.
+       725 out (700 at first, which the next layout's 703 ps exceeded).
      - the flat-timing script's budget items (run 017)
    * - R30
      - serious
@@ -413,8 +413,10 @@ below.
        reached slice 3 up to 11.2 ps before its own mean clock arrival,
        against a budget of 0, because slice 3's registers were clocked
        12.5 ps after the top's mean.
-     - The side inputs' minimum is 20 ps and the die-edge inputs' -15 ps.
-       The flat-timing script checks both at FF.
+     - The die-edge inputs' minimum is -15 ps. The side inputs' minimum went
+       to 20 ps first, and then to 0, when the next layout's side data
+       reached a slice only 7 ps after its mean. The flat-timing script
+       checks both at FF.
      - ``budget_side_in_min`` and ``budget_crossbar_in_min`` (run 017),
        ``flat_side_min`` in ``tests/targets/run.sh``
    * - R32

@@ -448,14 +448,13 @@ then spends 100 ps at SS in one of them. Hold repair keeps 100 ps of setup
 slack at the top, where it once slowed a buffer that ``credit_up`` shares with
 the clock gate of the up-tree output.
 
-The side inputs of the slice come from registers of the top, whose data
-reached the slice pins no sooner than 30 ps after that slice's mean clock
-arrival at FF on run 016's top. The slice counts on 20 ps of that (the minimum
-input delay of those ports). Its inputs from the die edge (descriptors,
-credits and scan inputs) take a minimum of -15 ps instead of 0, because the
-chip's zero counts from the top's mean clock arrival and a slice's registers
-were clocked up to 12.5 ps after it at FF. The flat-timing script holds the
-top to both minimums.
+The side inputs of the slice come from registers of the top, but the top's
+data reached a slice only 7 ps after that slice's mean clock arrival at FF in
+one layout, so the slice counts on nothing there (a minimum input delay of 0).
+Its inputs from the die edge (descriptors, credits and scan inputs) take a
+minimum of -15 ps instead of 0, because the chip's zero counts from the top's
+mean clock arrival and a slice's registers were clocked up to 12.5 ps after
+it at FF. The flat-timing script holds the top to both minimums.
 
 Reset
 ~~~~~
@@ -529,41 +528,40 @@ the top's hold cells in front of the slice inputs and of the die's ready and
 copy ports took up to 270 ps at SS, and the slice's budgets grew to cover
 them, to 950 ps on the ready and copy outputs. Those cells answered a gap
 between two timers, not a need of the design (see `Hold repair`_), and with
-them gone the budgets are set again from the top's measured share at SS with
-a margin of 25 to 35 ps. On run 016's routed top the latest descriptor bit
-reached a slice pin 566 ps after the mean clock arrival, a credit bit 751 ps
-and a scan input 575 ps, and a copy bit took 46 ps from the slice pin to the
-die port. The side inputs also have a minimum delay of 25 ps, since the top
-drives them from registers. The time left inside
+them gone the budgets are set again from the top's share at SS as the
+flat-timing script measures it, with a margin of about 20 to 45 ps. The last
+column of the table gives run 017's shares. The inputs from the die edge also
+have a minimum delay of -15 ps (see `Hold repair`_). The time left inside
 is the period less the outside part and the 30 ps setup uncertainty.
 
 The last column is the top's largest share in each group at SS, measured on
-the final netlists and sign-off parasitics of run 013 by our flat-timing
-script, which checks every
-group against the slice's budget. For an input it runs from the mean clock
-arrival at that slice's registers to the first cell behind the pin, and for
-an output from the last cell before the pin to the capture, less the setup
-uncertainty.
+the final netlists and sign-off parasitics of run 017 by our flat-timing
+script, which checks every group against the slice's budget. For an input it
+runs from the mean clock arrival at that slice's registers to the first cell
+behind the pin, and for an output from the last cell before the pin to the
+capture, less the setup uncertainty.
 
 ====================================== ========= ============ ============= ============= =============
 Ports                                  Direction Top outside  Slice outside Slice inside  Top's share
 ====================================== ========= ============ ============= ============= =============
-``desc_valid``, ``desc_data``          in        500 ps       675 ps        545 ps        584 ps
-``desc_ready``                         out       625 ps       950 ps        270 ps        842 ps
-``credit_return``                      in        690 ps       840 ps        380 ps        762 ps
-``copy_valid``, ``copy_data``          out       625 ps       950 ps        270 ps        921 ps
-``rst_n``                              in        500 ps       200 ps        1,020 ps      152 ps
+``desc_valid``, ``desc_data``          in        500 ps       600 ps        620 ps        @@desc_in@@
+``desc_ready``                         out       625 ps       825 ps        395 ps        @@ready_out@@
+``credit_return``                      in        690 ps       800 ps        420 ps        @@credit_in@@
+``copy_valid``, ``copy_data``          out       625 ps       800 ps        420 ps        @@copy_out@@
+``rst_n``                              in        500 ps       200 ps        1,020 ps      @@reset_in@@
+``scan_in``                            in        500 ps       625 ps        595 ps        @@scan_in@@
+``scan_out``                           out       625 ps       725 ps        495 ps        @@scan_out@@
 ``credit_up``                          in        690 ps       (top only)
 ``up_valid``, ``up_data``              out       625 ps       (top only)
-side inputs                            in                     750 ps        470 ps        612 ps
-side outputs                           out                    775 ps        445 ps        678 ps
+side inputs                            in                     750 ps        470 ps        @@side_in@@
+side outputs                           out                    775 ps        445 ps        @@side_out@@
 ====================================== ========= ============ ============= ============= =============
 
 The slice's ``rst_n`` comes from the top's reset register right under the
 pin, so its outside part is that register's clock to output at SS (about
 70 ps with the derate), the inverter behind its QN and a few microns of wire
 (about 30 ps), and the spread of the top's register clocks about their mean,
-which the measured 152 ps shows to be up to 50 ps.
+which the measured @@reset_in@@ shows to be up to 50 ps.
 
 The side ports are those of the ``tok_``, ``cfg_``, ``tbl_`` and ``rel_``
 channels. Inputs go straight into a register and outputs come straight from

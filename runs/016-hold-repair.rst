@@ -189,13 +189,15 @@ Group               First budget  Top's share, SS  New budget
 ``copy_``           700 ps        764 ps           800 ps
 ``credit_return``   780 ps        767 ps           800 ps
 ``scan_in``         600 ps        595 ps           625 ps
-``scan_out``        675 ps        671 ps           700 ps
+``scan_out``        675 ps        671 ps           725 ps
 =================== ============= ================ ===========
 
 The same review found the die-edge inputs reaching slice 3 up to 11.2 ps
 before its own mean clock arrival at FF, against the slice's minimum of 0, and
 the side inputs 5 ps over their 25 ps, so the die-edge inputs now take -15 ps
-and the side inputs 20 ps. It also found that the flat-timing script still
+and the side inputs 20 ps at first. The layouts of ``ce41e17`` then gave a
+scan output share of 703 ps and side data only 7 ps after a slice's mean, so
+the scan outputs took 725 ps and the side inputs a minimum of 0. It also found that the flat-timing script still
 held the old budgets and stopped on the spare flops' tied clocks without
 failing, and that the top's 30 ps output hold offset left the flow up to
 21.6 ps laxer than sign-off at ``scan_out``, so the offset is now 10 ps. The
