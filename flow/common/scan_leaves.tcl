@@ -101,7 +101,20 @@ proc walk_scan_chain {port limit} {
       }
     }
   }
-  set tail [dict get $step entry]
+  # The tail pin is the input of the first cell on the way to scan_out from
+  # which each cell drives that way alone. A repair buffer on the last flop's
+  # output may feed logic too, and moving its input would move that logic.
+  set tail [dict get $step object]
+  set path [dict get $step passed]
+  for {set position [expr {[llength $path] - 1}]} {$position >= 0} {incr position -1} {
+    set cell [lindex $path $position]
+    set net [output_net $cell]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net]] != 1} {
+      break
+    }
+    set tail [get_pins -of_objects $cell -filter "direction == input"]
+  }
   dict create index $index head $head flops $flops tail $tail tail_is_port [expr {$tail eq [dict get $step object]}] \
     inversions $inversions buffers $buffers
 }
