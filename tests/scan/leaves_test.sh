@@ -55,5 +55,8 @@ expect crossed fail 'in chain 2 reaches [^ ]+, [^ ]+'
 run_case location_order
 expect location_order fail 'leaf order faults, first: leaf [^ ]+ is split within chain'
 
+run_case shared_tail
+expect shared_tail pass 'shared buffers kept on [0-9]+ chains'
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ] && [ "$passed" -gt 0 ]

@@ -33,9 +33,53 @@ switch $::env(CASE) {
     puts "[llength $faults] leaf order faults[expr {[llength $faults] ? ", first: [lindex $faults 0]" : ""}]"
     exit [expr {[llength $faults] > 0}]
   }
+  shared_tail {
+    # A buffer on the last flop's output of every chain feeds a logic load as
+    # well as the way to scan_out. The restitch must leave their inputs alone.
+    set ::shared_checks {}
+    foreach chain [walk_scan_chains] {
+      set index [dict get $chain index]
+      set net [output_net [lindex [dict get $chain flops] end]]
+      set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+      set logic [lsearch -inline -not -regexp $loads {/SI$}]
+      set scan [lsearch -inline -regexp $loads {/A$}]
+      if {$logic eq "" || $scan eq ""} {
+        continue
+      }
+      make_instance shared_tail_buffer_$index [get_lib_cells BUFx2_ASAP7_75t_R]
+      make_net shared_tail_net_$index
+      connect_pin $net shared_tail_buffer_$index/A
+      connect_pin shared_tail_net_$index shared_tail_buffer_$index/Y
+      foreach name [list $logic $scan] {
+        disconnect_pin $net [get_pins $name]
+        connect_pin shared_tail_net_$index [get_pins $name]
+      }
+      lappend ::shared_checks [list $index [get_full_name $net] $logic]
+    }
+    if {![llength $::shared_checks]} {
+      error "no chain's last flop has a logic load and a buffer towards scan_out"
+    }
+  }
   default {
     error "no case $::env(CASE)"
   }
 }
 
 restitch_scan_chains $::env(REPORTS)
+
+if {[info exists ::shared_checks]} {
+  set moved 0
+  foreach check $::shared_checks {
+    lassign $check index original logic
+    set input [get_full_name [get_nets -of_objects [get_pins shared_tail_buffer_$index/A]]]
+    set driver [get_full_name [get_nets -of_objects [get_pins $logic]]]
+    if {$input ne $original || $driver ne "shared_tail_net_$index"} {
+      puts "shared buffer of chain $index moved: its input is $input, the logic load sits on $driver"
+      incr moved
+    }
+  }
+  if {$moved} {
+    exit 1
+  }
+  puts "shared buffers kept on [llength $::shared_checks] chains"
+}
