@@ -32,6 +32,12 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 015   top, release               5655258        +86.0      0        +7.5     0          0       497.4 x 164.2 um
 015   slice, pruning, release    5655258        +51.4      0        +9.0     0          0       87.2 x 159.8 um
 015   top, pruning, release      5655258        +86.0      0        +7.5     0          0       497.4 x 164.2 um
+016   slice, timing group        e4ec0d2        +79.7      0        +5.9     0          -       87.3 x 159.8 um
+016   top, timing group          e4ec0d2        +99.0      0        +7.2     0          -       498.3 x 164.2 um
+017   slice, recorded            3e67864        +112.4     0        +3.8     0          0       87.3 x 159.8 um
+017   top, recorded              3e67864        +131.0     0        +4.2     0          0       498.2 x 164.2 um
+017   slice, pruning, recorded   3e67864        +89.1      0        +5.1     0          0       87.3 x 159.8 um
+017   top, pruning, recorded     3e67864        +131.0     0        +4.2     0          0       498.2 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -70,3 +76,11 @@ Run 015 is the release run, one ``make signoff`` from a clean checkout with
 with ``signoff.csv`` and does not write it, so the file keeps runs 013 and
 014's rows, which the release matched. Its DRC counts are markers in judged
 rules over the same numbers of windows as run 013's.
+
+Run 016 measured what release 1.0's hold cells served and rebuilt both levels
+with the new hold repair; its rows are the sign-off command's timing group
+alone. Run 017 is the whole runs of the four configurations with
+``--record``, one level at a time, and the own checks on the same layouts.
+Its hold figures are the worst over SS, TT and FF, and its DRC counts are
+markers in judged rules over 36 of the slice's 144 windows and 170 of the
+top's 850.
