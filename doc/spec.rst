@@ -544,24 +544,24 @@ capture, less the setup uncertainty.
 ====================================== ========= ============ ============= ============= =============
 Ports                                  Direction Top outside  Slice outside Slice inside  Top's share
 ====================================== ========= ============ ============= ============= =============
-``desc_valid``, ``desc_data``          in        500 ps       600 ps        620 ps        @@desc_in@@
-``desc_ready``                         out       625 ps       825 ps        395 ps        @@ready_out@@
-``credit_return``                      in        690 ps       800 ps        420 ps        @@credit_in@@
-``copy_valid``, ``copy_data``          out       625 ps       800 ps        420 ps        @@copy_out@@
-``rst_n``                              in        500 ps       200 ps        1,020 ps      @@reset_in@@
-``scan_in``                            in        500 ps       625 ps        595 ps        @@scan_in@@
-``scan_out``                           out       625 ps       725 ps        495 ps        @@scan_out@@
+``desc_valid``, ``desc_data``          in        500 ps       600 ps        620 ps        588 ps
+``desc_ready``                         out       625 ps       825 ps        395 ps        725 ps
+``credit_return``                      in        690 ps       800 ps        420 ps        786 ps
+``copy_valid``, ``copy_data``          out       625 ps       800 ps        420 ps        732 ps
+``rst_n``                              in        500 ps       200 ps        1,020 ps      128 ps
+``scan_in``                            in        500 ps       625 ps        595 ps        588 ps
+``scan_out``                           out       625 ps       725 ps        495 ps        700 ps
 ``credit_up``                          in        690 ps       (top only)
 ``up_valid``, ``up_data``              out       625 ps       (top only)
-side inputs                            in                     750 ps        470 ps        @@side_in@@
-side outputs                           out                    775 ps        445 ps        @@side_out@@
+side inputs                            in                     750 ps        470 ps        567 ps
+side outputs                           out                    775 ps        445 ps        751 ps
 ====================================== ========= ============ ============= ============= =============
 
 The slice's ``rst_n`` comes from the top's reset register right under the
 pin, so its outside part is that register's clock to output at SS (about
 70 ps with the derate), the inverter behind its QN and a few microns of wire
 (about 30 ps), and the spread of the top's register clocks about their mean,
-which the measured @@reset_in@@ shows to be up to 50 ps.
+which the measured 128 ps shows to be up to 50 ps.
 
 The side ports are those of the ``tok_``, ``cfg_``, ``tbl_`` and ``rel_``
 channels. Inputs go straight into a register and outputs come straight from
