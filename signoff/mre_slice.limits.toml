@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the estimate of 22,000 cells
-cells = 44000
+# planned size: the specification's estimate of 22,000 cells
+cells = 22000
 
 [limits]
 # the 3% static drop is shared: 1% in the slice, 2% at the top

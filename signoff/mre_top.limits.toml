@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the estimate of 13,000 cells of the top's own
-cells = 26000
+# planned size: the specification's estimate of 13,000 cells of the top's own
+cells = 13000
 
 [limits]
 # the 3% static drop is shared: 1% in the slice, 2% at the top
