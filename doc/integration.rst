@@ -252,15 +252,22 @@ They shift in the scan shift mode, with ``scan_en`` high and ``clk`` at
 flop has an asynchronous reset, so no reset bypass is needed. In the
 functional mode ``scan_en`` must be 0.
 
-========== ============ ================================ ================================
-Chains     Partition    Length                           Polarity
-========== ============ ================================ ================================
-0 to 7     ``u_slice0`` given after scan stitching       given after scan stitching
-8 to 15    ``u_slice1`` given after scan stitching       given after scan stitching
-16 to 23   ``u_slice2`` given after scan stitching       given after scan stitching
-24 to 31   ``u_slice3`` given after scan stitching       given after scan stitching
-32 to 35   top          given after scan stitching       given after scan stitching
-========== ============ ================================ ================================
+The table gives the chains of the layouts that ``make`` builds, which are the
+same in both revisions, since the pruning ECO adds no flop. A chain's polarity relates the
+bit at ``scan_out[i]`` to the one shifted in at ``scan_in[i]`` a chain's
+length of cycles earlier, and is the same at the slice's pins and at the
+top's ports. Chain ``8k + j`` is chain ``j`` of slice ``k``.
+
+==================== =========== ====== =============
+Chains               Partition   Length Polarity
+==================== =========== ====== =============
+``8k``               slice ``k`` 668    non-inverting
+``8k+1`` to ``8k+7`` slice ``k`` 669    inverting
+32                   top         1,727  inverting
+33                   top         1,728  non-inverting
+34                   top         1,727  inverting
+35                   top         1,728  non-inverting
+==================== =========== ====== =============
 
 Spare cells
 -----------

@@ -136,7 +136,7 @@ Bits      Field        Meaning
 ========= ============ ==========================================================
 [6:0]     count        arrivals counted in this epoch; the parent port while ``OWED_UP``
 [13:7]    expected     arrivals that complete the barrier; 0 disarms it
-[22:14]   group        group of the last token or release that reached the record
+[22:14]   group        group of the last counted token or accepted release
 [23]      reserved     written as 0
 [29:24]   epoch        the epoch being counted
 [31:30]   state        0 ``COUNT``, 1 ``WAIT``, 2 ``OWED_UP``, 3 ``OWED_REL``
@@ -146,8 +146,10 @@ A token is counted when the record is in ``COUNT``, ``expected`` is not 0 and
 the token's epoch equals the record's. Every other token is dropped and adds
 one to the bank's error counter. When ``count`` plus the arrivals of one
 update reaches or passes ``expected``, the barrier completes and ``count``
-returns to 0. Arrivals beyond ``expected`` in that update can only come from a
-misconfigured tree, and each adds one to the error counter:
+returns to 0. Arrivals beyond ``expected`` can only come from a misconfigured
+tree, and ``count`` plus the arrivals less ``expected`` is added to the error
+counter. For example, a record written with ``count`` 5 and ``expected`` 3
+completes on its next token and adds 3 to the counter:
 
 * At the root (role 1) the engine reads the barrier's child bitmap and hands a
   release to slice ``b`` for bank ``b``. The release carries the completed
@@ -157,11 +159,12 @@ misconfigured tree, and each adds one to the error counter:
   ``up_data = {parent, {1, 0, group, epoch, 0}}``. The record moves to
   ``WAIT`` with the same epoch.
 
-A release descriptor arriving at an interior node is looked up like a token.
-If the record is in ``WAIT`` and the epochs agree, the engine reads the child
-bitmap and hands a release to the slice of the bank, and the record moves to
-the next epoch in ``COUNT``. Any other release is dropped and counted as an
-error.
+A release descriptor from the parent switch is looked up like a token. If the
+record is in ``WAIT`` and the epochs agree, the engine reads the child bitmap
+and hands a release to the slice of the bank, and the record moves to the next
+epoch in ``COUNT``. Any other release is dropped and counted as an error. The
+group's role plays no part here beyond the slice's drop of a disabled role, so
+a release through a root group is handled in the same way.
 
 The slice replicates a release like a header to every port of the child
 bitmap, with the descriptor ``{2, 0, group, epoch, 0}``. Releases from the
@@ -172,11 +175,14 @@ entry.
 An uncontended token is sampled on ``up_valid`` at edge ``a+9`` after the edge
 ``a`` that accepted it. The limit is 10.
 
-Tokens of one barrier from several slices in one cycle are merged by the token
-switch into one update of up to four arrivals, and are all counted. Back to
-back tokens to one barrier each see the update of the one before, in every
-cycle, so no arrival is lost. Four slices sending tokens of one barrier every
-cycle are all counted at one update per cycle.
+Tokens of one barrier and epoch from several slices in one cycle are merged by
+the token switch into one update of up to four arrivals, and are all counted.
+When they name different groups, the record keeps the group of one of them,
+and which one is free. Tokens of one barrier with different epochs are not
+merged and take an update each. Back to back tokens to one barrier each see
+the update of the one before, in every cycle, so no arrival is lost. Four
+slices sending tokens of one barrier and epoch every cycle are all counted at
+one update per cycle.
 
 Owed completions
 ~~~~~~~~~~~~~~~~
@@ -191,7 +197,8 @@ next epoch). Tokens and releases that reach an owed record are errors.
 
 The ``up_`` output issues at most one token or response per cycle and spends
 one credit for each. Its counter starts at ``UP_CREDIT_DEPTH`` (8) and each
-``credit_up`` pulse returns one. The order among tokens of different banks and
+``credit_up`` pulse returns one. The counter does not saturate, so the parent
+link must never return more ``credit_up`` pulses than ``up_`` words. The order among tokens of different banks and
 read-back responses is free.
 
 Source pruning (pruning revision)
@@ -261,7 +268,7 @@ Bits      Field    Meaning
 [63:62]   kind     3
 [61:56]   port     the requesting port
 [55:52]   op       operation, below
-[51:42]   address  group (bits [50:42]) or barrier index
+[51:42]   address  group (bits [50:42], bit 51 ignored) or barrier index
 [41:40]   word     32-bit word of an entry or map
 [39:38]   slice    slice for a group read
 [37:32]   reserved written as 0, returned as written
@@ -290,6 +297,8 @@ field replaced by the value read. Writes have no response.
 Responses wait at the top in ``RESPONSE_SLOTS`` (4) response slots, which
 ``up_`` empties as its credit allows. A read whose result finds every slot
 taken is dropped without a response, and the dropped-read counter counts it.
+A result that meets the edge at which ``up_`` empties a slot is dropped too.
+Responses leave in the order in which their reads were carried out.
 Both counters are 16 bits wide, saturate, and are cleared by reset. Packets are
 therefore carried out whether or not ``up_`` has credit, and the ``cfg_``
 channels never wait for ``credit_up``. Software that keeps at most four reads
@@ -306,10 +315,13 @@ full, never a mix. A descriptor accepted after the response to a
 ``GROUP_READ`` that followed the write from the same slice has been issued on
 ``up_`` sees the new entry.
 
-Reads and writes of arrival records travel down the bank's pipeline in order
-with tokens, so a ``RECORD_WRITE`` falls between two tokens and each token is
-applied to the record before or after it, never lost in the middle of an
-update. The order between a record access and a token that reach the engine
+Reads and writes of arrival records and child maps travel down the bank's
+pipeline in order with tokens, so a ``RECORD_WRITE`` falls between two tokens
+and each token is applied to the record before or after it, never lost in the
+middle of an update. In the same way a root completion reads the old child
+map or the new one, in order with the tokens around the ``CHILD_WRITE``. A
+token accepted after the response to a ``RECORD_READ`` that followed a
+``RECORD_WRITE`` from the same slice sees the write. The order between a record access and a token that reach the engine
 through different slices in the same cycle is free. A ``RECORD_WRITE`` with an
 ``OWED`` state is drained like any owed completion. A write that replaces an
 owed record with another state cancels the owed completion.
@@ -317,19 +329,20 @@ owed record with another state cancels the owed completion.
 Requests that meet
 ------------------
 
-===================================================== ============================================
-Case                                                  Outcome
-===================================================== ============================================
-Back-to-back tokens to one barrier                    both counted, the second sees the first
-Tokens of one barrier from four slices in one cycle   merged, all counted, at most one completion
-A ``GROUP_WRITE`` and a lookup of the same group      old or new entry in full
-A record access with tokens in flight                 ordered in the bank pipeline, none lost
-Two headers in one slice to one output                copies leave in acceptance order
-Headers in different slices to one output             order free
-A release and a header for the last free entry        the release takes the kept entry, the header waits
-A credit returned and taken on one output in a cycle  both counted
-A completion with no ``up_`` or ``rel_`` credit       owed, sent when credit returns
-===================================================== ============================================
+============================================================= ==================================================
+Case                                                          Outcome
+============================================================= ==================================================
+Back-to-back tokens to one barrier                            both counted, the second sees the first
+Tokens of one barrier and epoch from four slices in one cycle merged, all counted, at most one completion
+A ``GROUP_WRITE`` and a lookup of the same group              old or new entry in full
+A record access with tokens in flight                         ordered in the bank pipeline, none lost
+A token and a record access from one slice                    order free
+Two headers in one slice to one output                        copies leave in acceptance order
+Headers in different slices to one output                     order free
+A release and a header for the last free entry                the release takes the kept entry, the header waits
+A credit returned and taken on one output in a cycle          both counted
+A completion with no ``up_`` or ``rel_`` credit               owed, sent when credit returns
+============================================================= ==================================================
 
 Partition ports of ``mre_slice``
 --------------------------------
