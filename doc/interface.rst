@@ -309,6 +309,26 @@ arrival, and a read returns the value after every earlier write from that
 slice. Packets from different slices are carried out in any order relative to
 each other.
 
+The decoder carries out one packet at a time for all four slices, and a
+packet waits in its slice's queue, ahead of the descriptors behind it, until
+the ``cfg_`` channel has room. Each packet holds the decoder for the cycles
+below, counted from the edge at which the decoder takes it to the edge at
+which it can take the next. These are the figures with no contention, from a
+simulation of the RTL with packets of one operation back to back through one
+slice (run 018). A ``GROUP_WRITE`` also waits until every slice has a
+``tbl_`` credit, and a ``GROUP_READ`` until the chosen slice has one.
+
+=================================================== ======
+Operation                                           Cycles
+=================================================== ======
+``STAGE``, ``GROUP_WRITE``, reserved                2
+``ERROR_READ``                                      3
+``RECORD_WRITE``, ``CHILD_WRITE``                   6
+``RECORD_READ``                                     7
+``CHILD_READ``                                      8
+``GROUP_READ``                                      9
+=================================================== ======
+
 A ``GROUP_WRITE`` writes the whole 128-bit entry in every slice at one edge.
 A header or token looked up in any slice sees the old entry or the new one in
 full, never a mix. A descriptor accepted after the response to a
