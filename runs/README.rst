@@ -38,6 +38,10 @@ Run   Level and stage reached    Commit         WNS (ps)   TNS (ps) Hold(ps) Ove
 017   top, recorded              3e67864        +131.0     0        +4.2     0          0       498.2 x 164.2 um
 017   slice, pruning, recorded   3e67864        +89.1      0        +5.1     0          0       87.3 x 159.8 um
 017   top, pruning, recorded     3e67864        +131.0     0        +4.2     0          0       498.2 x 164.2 um
+018   slice, plan's cell limits  902d9a7        +112.4     0        +3.8     0          0       87.3 x 159.8 um
+018   top, plan's cell limits    902d9a7        +131.0     0        +4.2     0          0       498.2 x 164.2 um
+018   slice, pruning, same       902d9a7        +89.1      0        +5.1     0          0       87.3 x 159.8 um
+018   top, pruning, same         902d9a7        +131.0     0        +4.2     0          0       498.2 x 164.2 um
 ===== ========================== ============== ========== ======== ======== ========== ======= ===============
 
 Run 001's slack is the synthesis estimate at 24 entries before any repair.
@@ -84,3 +88,8 @@ alone. Run 017 is the whole runs of the four configurations with
 Its hold figures are the worst over SS, TT and FF, and its DRC counts are
 markers in judged rules over 36 of the slice's 144 windows and 170 of the
 top's 850.
+
+Run 018 is ``make signoff`` with ``--record`` after the limits took the
+specification's planned cell counts. Its layouts and figures are run 017's.
+The slices end in SIGNOFF PASS and the tops in SIGNOFF OPEN, whose one open
+check is the size of the top's own logic.
