@@ -53,7 +53,7 @@ Levels and units
      - one
      - token switch, four barrier banks, up-tree output, configuration
        decoder
-     - 13,000 of its own (about 23,500 measured)
+     - 13,000 of its own (25,039 measured)
      - 4 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 
 The slice is hardened once and placed four times, which gives
@@ -683,9 +683,14 @@ top column                       184 to 269     85 x 147
 The die is 4 x 82 + 85 + 4 x 10 = 453 um by 147 um, a ratio of 3.1 to 1.
 
 The first synthesis replaced these estimates. At 24 replication entries the
-slice has 22,017 cells, and the top has about 23,500 of its own, mostly the
-two 256-bit owed vectors of each bank and the configuration FIFOs. At the
-plan's height of 147 um the slice was 94.7 um wide and the die 3.52 to 1, so
+slice has 22,017 cells. The top has 25,039 of its own, buffers and ties aside,
+nearly twice the plan, because the plan left out the two 256-bit owed vectors
+of each bank and the channel FIFOs. The owed vectors take about 12,300 cells
+with their set, clear and search logic (the top synthesized without them has
+12,764), and the decoder and the token switch hold 3,334 of the top's 6,910
+flops, most of them in the receive FIFOs and the staging entries. The
+sign-off size check allows 1.5 times the plan, 19,500 cells, so the top misses
+it in both revisions. At the plan's height of 147 um the slice was 94.7 um wide and the die 3.52 to 1, so
 the slices now stand 160 um high (576 rows), which brings the die to 3 to 1.
 The measured layout is the following.
 
