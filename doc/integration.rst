@@ -346,8 +346,9 @@ lists no constant output, unread input or undriven net, the equivalence
 checks compare the same 5,351 registers as the synthesised netlist, and
 routing finds no open among the 28,045 signal nets. Setup is +48.1 ps at SS
 and hold +9.2 ps at FF, against +50.1 and +9.0 ps in run 015, and the 128
-spare and tie cells draw 24 nW of the slice's 18.79 mW. No sign-off run has
-judged the top's spares yet.
+spare and tie cells draw 24 nW of the slice's 18.79 mW. The top's spares
+stood in the top's whole runs of runs 017 and 018, in which every check but
+the top's size passed.
 
 Hand-off views
 --------------
@@ -474,11 +475,11 @@ The checks that have been run on these views are these:
   and it was seen to do so on such a folder.
 - The slice's LEF, Liberty and GDS are what the top's sign-off
   configuration reads in each revision, and the base slice's are also what
-  the top's layout stages read. Whole sign-off runs of both levels passed in
-  each revision, the base's in run 013 and the pruning revision's in run 014,
-  each top on the views of its own revision's slice: setup +86.0 ps at SS
-  and hold +7.5 ps at FF in the functional mode at the top, in both
-  revisions.
+  the top's layout stages read. The whole sign-off runs of run 018 read
+  them, each top on the views of its own revision's slice. Both slices ended
+  in SIGNOFF PASS and both tops in SIGNOFF OPEN, on the size of the top's
+  own logic alone, with setup +131.0 ps at SS and hold +4.2 ps at FF in the
+  functional mode at the top, in both revisions.
 - Sign-off times the top with the slice's Liberty as given, and it does not
   compare that Liberty with the slice's layout.
 - The top's own Liberty views of both revisions agree with the flat design
@@ -497,16 +498,17 @@ system vendor's approval of its routing rule. In the pruning revision, a group
 entry whose prune bit (bit 83) is set gives no copy to the header's own
 arriving port. The base revision stores that bit and ignores it. Both
 revisions have the same outline, pins, LEF, power grid and clock tree, and the
-same latencies. They differ only inside the slice, where the ECO adds 88 gates
-and no flop, removes 41 cells and moves none (run 013's base). The slice's
+same latencies. They differ only inside the slice, where the ECO adds 90 gates
+and no flop, removes 8 cells and moves none (run 018). The slice's
 GDS, netlist, SPEF and Liberty views and the top's GDS and Liberty views
 therefore come in two versions, and the chains are the same. A release
 replicated by a slice is never pruned, even when its child bitmap holds the
 port at which the release descriptor arrived. The system must accept that
 copy, and the interface specification states it.
 
-The pruning revision passed sign-off at both levels in run 014, on run
-013's base layouts, and the project's own checks passed on it: flat timing
+In run 018 the pruning revision's slice passed sign-off and its top ended in
+SIGNOFF OPEN on the top's size alone, as the base's did, and the project's own
+checks passed on it: flat timing
 across the slice pins, the budgets of every slice port group, the summed IR
 drop, idle power with the revision's workload, scan shift through every
 chain and reset from an unknown start. Its slice's frozen check found the
