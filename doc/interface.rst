@@ -198,8 +198,8 @@ next epoch). Tokens and releases that reach an owed record are errors.
 The ``up_`` output issues at most one token or response per cycle and spends
 one credit for each. Its counter starts at ``UP_CREDIT_DEPTH`` (8) and each
 ``credit_up`` pulse returns one. The counter does not saturate, so the parent
-link must never return more ``credit_up`` pulses than ``up_`` words. The order among tokens of different banks and
-read-back responses is free.
+link must never return more ``credit_up`` pulses than ``up_`` words. The order
+among tokens of different banks and read-back responses is free.
 
 Source pruning (pruning revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,13 +338,14 @@ full, never a mix. A descriptor accepted after the response to a
 Reads and writes of arrival records and child maps travel down the bank's
 pipeline in order with tokens, so a ``RECORD_WRITE`` falls between two tokens
 and each token is applied to the record before or after it, never lost in the
-middle of an update. In the same way a root completion reads the old child
-map or the new one, in order with the tokens around the ``CHILD_WRITE``. A
-token accepted after the response to a ``RECORD_READ`` that followed a
-``RECORD_WRITE`` from the same slice sees the write. The order between a record access and a token that reach the engine
-through different slices in the same cycle is free. A ``RECORD_WRITE`` with an
-``OWED`` state is drained like any owed completion. A write that replaces an
-owed record with another state cancels the owed completion.
+middle of an update. In the same way a root completion reads the old child map
+or the new one, in order with the tokens around the ``CHILD_WRITE``. A token
+accepted after the response to a ``RECORD_READ`` that followed a
+``RECORD_WRITE`` from the same slice sees the write. The order between a
+record access and a token that reach the engine through different slices in
+the same cycle is free. A ``RECORD_WRITE`` with an ``OWED`` state is drained
+like any owed completion. A write that replaces an owed record with another
+state cancels the owed completion.
 
 Requests that meet
 ------------------
